@@ -256,8 +256,7 @@ lowest window offset).
    * - 2
      - NAT
      - write operand bytes 0 to 3 at ``o`` to ``o+3`` (address) and operand
-       bytes 4 and 5 at ``q`` and ``q+1``, ``q`` = operand byte 6 (port);
-       the port's change sums into B only
+       bytes 4 and 5 at ``q`` and ``q+1``, ``q`` = operand byte 6 (port)
    * - 3
      - TTL
      - decrement byte ``o`` unless it is zero
@@ -269,7 +268,9 @@ lowest window offset).
    * - 5
      - CSUM
      - mark the 16-bit field at ``o`` as the target of accumulator A (bit 8
-       set) and/or B (bit 7 set); the fold happens after the last slot
+       set) and/or B (bit 7 set), and add operand bytes 0 and 1 (a constant
+       one's-complement addend, big-endian) into each selected accumulator;
+       the fold happens after the last slot
    * - 6, 7
      - reserved
      - nothing
@@ -277,11 +278,14 @@ lowest window offset).
 Bytes written beyond offset 127 are dropped.
 
 Incremental checksum (RFC 1624, eqn. 3). Both accumulators start at zero.
-For every 16-bit word at an even offset ``2w`` that a SET, NAT, TTL or LEN
-op changes, with old value ``m`` and new value ``m'`` (byte ``2w`` is the
-high byte), the one's-complement sum ``~m + m'`` is added to each
-accumulator that the op's bits 8 and 7 select (end-around carry). The word
-values are taken before and after that one op. After the last slot, each
+A SET, NAT, TTL or LEN op adds its change ``S' + ~S`` to each accumulator
+that its bits 8 and 7 select, where ``S`` and ``S'`` are the
+one's-complement sums of the 64 big-endian 16-bit words of the window
+before and after that op (word ``w`` is bytes ``2w`` and ``2w+1``, byte
+``2w`` high), with end-around carry. This equals the sum of ``~m + m'``
+over the words that the op changed. A change that only some checksums must
+see, such as the IPv4 header checksum for a NAT that also rewrites a port,
+is given to the others as a precomputed constant in a CSUM operand. After the last slot, each
 accumulator with a target is folded into its target field:
 ``HC' = ~(~HC + acc)`` in one's-complement arithmetic, where ``HC`` is the
 field's value after the last slot. A later CSUM op for the same accumulator
