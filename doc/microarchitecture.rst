@@ -289,7 +289,11 @@ is given to the others as a precomputed constant in a CSUM operand. After the la
 accumulator with a target is folded into its target field:
 ``HC' = ~(~HC + acc)`` in one's-complement arithmetic, where ``HC`` is the
 field's value after the last slot. A later CSUM op for the same accumulator
-replaces the target. The checksum scopes are assumed to start at even
+replaces the target. One's-complement addition is the integer sum of
+the terms, folded by adding the bits above bit 15 back in until the value
+fits in 16 bits; with non-negative terms the result does not depend on the
+grouping, and it is zero only when every term is zero. The checksum scopes
+are assumed to start at even
 offsets, as for Ethernet and IPv4 headers with even-length tunnel headers.
 
 Shifter (before the slots): the output window is
