@@ -113,14 +113,19 @@ time.
 
 Both models check:
 
-* ownership: no key is held by two live entries, and no key is valid in both
-  ways;
+* ownership: no key is held by two live entries, and in the pipeline model no
+  key is valid in both ways;
 * data: every packet resolves with the pointer of a fill for its own key, or
   of the cache line that was valid for it when it was read;
-* order: no entry is freed with a waiter, a confirm never finds its matched
-  entry gone, and no miss is pending for a key that hits;
+* order: no entry is freed with a waiter, no waiter sits on an entry that is
+  not ALLOC or SENT, and no miss is pending for a key that hits. The pipeline
+  model also checks that a confirm never finds its matched entry gone;
 * progress: from every reachable state all packets can still resolve (a
   Rumur liveness property), and no state with work left is stuck.
+
+Release order is the completion tracker's job and is not checked here. The
+pointer of a fill is a function of its key, so a packet resolved by another
+key's fill or line shows up as a wrong pointer.
 
 Results
 -------
