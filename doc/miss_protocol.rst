@@ -155,9 +155,9 @@ State counts are exact, times are wall clock on four threads.
      - 28 s
      - no error
 
-With 2 entries the pipeline model has 18,570 states and cannot show the
-multiple hash match below, because a lookup in flight always holds one of the
-two entries. We therefore run it with 3.
+With 2 entries and 4 lookups the pipeline model has 91,516 states and also
+passes, but it cannot show the multiple hash match below, because a lookup in
+flight always holds one of the two entries. We therefore run it with 3.
 
 Each rule was then cleared in turn. The hazard runs expect the failure in the
 table, and each one is a case in ``tests/cases/miss_protocol_cases.txt``.
