@@ -1,0 +1,241 @@
+Integration notes
+=================
+
+``talc_fcap`` is delivered as one flat hard block, a strip of about 134 by
+470 um. The parser sits to the north and feeds the header-in port, the
+queue manager to the south takes the header-out port, and the flow-table
+manager across the die talks to the miss and fill ports on the east edge.
+The AXI4-Lite port, the clocks, the resets, the TAP and the scan ports are
+on the west edge. The ports and registers are specified in the Interface
+document.
+
+What the chip must provide
+--------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Requirement
+   * - ``clk``
+     - 0.943 ns from the chip PLL, running whenever a reset is released
+   * - ``clk_lite``
+     - ``clk``/2 from the chip divider, rising on every second rising edge
+       of ``clk``, the same clock (or its phase) that the AXI4-Lite master
+       uses
+   * - Skew between ``clk`` and ``clk_lite``
+     - at most 20 ps between coincident rising edges at the two ports, at
+       every corner
+   * - ``tck``
+     - at most 50 MHz, asynchronous
+   * - Input and output delays outside the block
+     - header in and out 380 ps, miss and fill 515 ps, AXI4-Lite 950 ps,
+       TAP 10 ns, scan 5 ns in shift
+   * - Drivers and loads at the ports
+     - inputs driven at least as strongly as ``BUFx4_ASAP7_75t_R``,
+       outputs loaded with 5 fF at most
+   * - AxPROT
+     - tied off outside the block, which has no such inputs
+   * - ``tdo``
+     - retimed to the falling edge of ``tck`` before the package pin
+   * - Power
+     - VDD/VSS bump array at 50 um pitch over the block, M8 and M9 kept for
+       the block's supply mesh
+
+Clocks
+------
+
+``clk_lite`` enters on its own port, so the AXI4-Lite port is timed
+against the divided clock at the boundary, and the chip's divider decides
+the phase for both sides. The block holds no synchronizer between ``clk``
+and ``clk_lite``. Its paths between the two clocks are timed as related
+paths of one ``clk`` period.
+
+The chip must keep the coincident rising edges of ``clk`` and ``clk_lite``
+within 20 ps of each other at the block's ports. The block's constraints
+carry these 20 ps as inter-clock uncertainty, on top of the clocks' own, so
+paths between the two clocks are closed with 48 ps of setup and 28 ps of
+hold uncertainty. A skew above 20 ps at the ports is not covered and can
+fail hold in silicon.
+
+Resets and power-up
+-------------------
+
+The three resets are active low, may be asserted at any time without a
+clock, and are released asynchronously. Each domain leaves reset two
+rising edges of its clock after the release, so the clocks must run while
+a reset is released.
+
+At power-up:
+
+- Hold ``trst_n`` low. It clears the TAP state, the instruction,
+  ``test_mode`` and the BIST enable asynchronously, so the block cannot
+  power up in test mode even while ``tck`` is stopped. A chip without a
+  TRST pin drives ``trst_n`` from its power-on reset.
+- Hold ``rst_n`` and ``lite_rst_n`` low until ``clk`` and ``clk_lite`` are
+  stable, then release them in either order.
+- Release ``trst_n`` while ``tms`` is 1, or leave it low in the field.
+
+The macros power up with random contents, so firmware loads the action
+store before it opens the ports.
+
+TAP chain and TDO
+-----------------
+
+``tdo`` is launched on the rising edge of ``tck``, and the next TAP in the
+chip's chain samples it on the following rising edge, with 10 ns of the
+20 ns period outside the block. A falling-edge launch would leave no time
+for that path. At the package pin, IEEE 1149.1 requires TDO to change on
+the falling edge, so the chip's own TAP retimes it there with a
+falling-edge flop. The bit sequence seen at the pin is then the standard
+one.
+
+The block has no TDO enable. The chip's TAP drives its pin enable from its
+own state. Outside Shift-IR and Shift-DR the block's ``tdo`` is 0.
+
+Header in
+---------
+
+The parser sends each packet as two beats, beat 0 with ``tlast`` = 0 and
+beat 1 with ``tlast`` = 1. The block recovers the framing by itself after a
+reset of either side. It drops a lone beat 1, and a beat 0 that arrives
+where a beat 1 is due replaces the held beat 0. Both count in
+``CNT_RX_DROP``.
+
+Header out
+----------
+
+The queue manager gets two beats a packet, back to back while it is ready.
+A main reset of the block can cut a packet after beat 0. The queue manager
+recognizes it by this rule:
+
+- A beat 0 (``tlast`` = 0) arriving where a beat 1 is due means that the
+  held beat 0 was cut. The queue manager discards the held beat and takes
+  the new one as the start of a packet.
+
+After a reset of the queue manager alone, it can see a beat 1 where a beat
+0 is due, and it drops that beat.
+
+While the chip is in scan test, every output of the block may toggle. The
+chip keeps its neighbours in test, or has them ignore the block, until the
+block has been reset after the test.
+
+Miss and fill
+-------------
+
+- The flow-table manager answers every request that it takes with exactly
+  one fill, echoing the request's tag, key and hash.
+- After a main reset of the block, fills for requests taken before it may
+  still arrive. The block drops them on a key mismatch, so the manager need
+  not discard them.
+- Packets leave in order, so a request left unanswered stops all traffic
+  behind it. A reset of the flow-table manager that loses requests must
+  therefore be followed by a reset of this block.
+- ``fill_ready`` stays low while the ports are closed.
+
+Firmware sequences
+------------------
+
+Reset and start
+~~~~~~~~~~~~~~~
+
+#. Assert ``rst_n`` and ``lite_rst_n`` with the clocks running, and
+   release them.
+#. Read ``ID`` (0x7A1C0100), then read ``STATUS`` until it answers with
+   OKAY. The ports are closed and the tested flag is clear.
+#. Load the action store as below.
+#. Write ``LEASE``, usually 0.
+#. Write ``CTRL`` with ENABLE (bit 0) and check ``STATUS`` bit 0.
+
+A main reset keeps the action-store contents but clears the cache, the
+counters, the epoch and the lease, and closes the ports. Unless a test has
+run, firmware can go straight to step 4.
+
+Loading the action store
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A record is two words, word 0 (micro-ops, lengths and operands) at its
+pointer ``p`` and word 1 (the template) at ``p`` + 1. For each word:
+
+#. Write ``STAGE0`` to ``STAGE15`` with the 512-bit word. The staging
+   registers keep their values after a commit, so only the ones that change
+   need writing.
+#. Write the word's address to ``COMMIT`` and wait for its B response.
+#. On SLVERR, the main domain was reset. Start again from Reset and start.
+
+While traffic runs, firmware writes only records that no cached flow and
+no packet in flight can use, such as new pointers, or a record freed by
+the sequence below. Each commit costs the traffic one packet slot.
+
+After a reset of the AXI4-Lite domain alone, the staging registers read
+zero and the last commit may or may not have been written. Firmware stages
+and commits that word again. Traffic, the epoch, the lease and the
+counters are not affected.
+
+Reusing an action record
+~~~~~~~~~~~~~~~~~~~~~~~~
+
+A flow's action changes by a new record at a new pointer, which the
+flow-table manager gives in its next fill for that flow. The old record may
+be rewritten only once no cached flow and no packet can still reach it:
+
+#. Stop the flow-table manager from sending fills that carry the old
+   pointer.
+#. Write ``CTRL.DRAIN`` and read ``STATUS`` until bit 2 (drain done) is 1.
+   Every fill that carried the old pointer has now been installed.
+#. Write ``CTRL.FLUSH``, or expire the flows with EPOCH_ADVANCE and
+   ``LEASE`` as below.
+#. Write ``CTRL.DRAIN`` again and wait for drain done. No packet in the
+   block now uses the old pointer.
+#. Stage and commit the new words at the old pointer.
+
+Step 2 is needed because a fill taken before the flush can still write its
+key after it, which would make the withdrawn flow valid again. A flush or a
+lease move withdraws every cached flow, and each then misses once, so
+firmware collects record changes and withdraws them together.
+
+Lease and epoch
+~~~~~~~~~~~~~~~
+
+Each install records the epoch at that moment as the entry's age, and a
+hit whose age is below ``LEASE`` counts as a miss. This bounds how long a
+cached flow can outlive a change in the flow-table manager.
+
+- Write ``CTRL`` with EPOCH_ADVANCE (bit 2) at a steady interval, and read
+  ``EPOCH`` to know the current value.
+- To keep flows for ``N`` epochs, write ``LEASE`` = ``EPOCH`` - ``N`` once
+  ``EPOCH`` is at least ``N``. A flow installed more than ``N`` advances
+  ago then misses and is fetched again from the flow-table manager.
+- To expire every cached flow at once, advance the epoch and write
+  ``LEASE`` with the new value.
+- Keep ``LEASE`` at most ``EPOCH``. A larger lease expires each flow as it
+  is installed, and every packet then misses.
+- On the wrap from 0xFFFF to 0, the block clears the valid bits and the
+  lease by itself. Every flow misses once, and firmware counts ``N`` again
+  from 0 before it raises the lease.
+
+The epoch and the lease live in the main domain. A reset of the AXI4-Lite
+domain keeps them, and ``rst_n`` clears both to 0.
+
+After a test
+~~~~~~~~~~~~
+
+SCAN_MODE and MBIST_RUN overwrite the flops and the macros and set the
+tested flag (``STATUS`` bit 1), which keeps the ports closed and makes
+ENABLE ignored. This also holds for a BIST stopped by ``trst_n``.
+
+#. Return the TAP to Test-Logic-Reset, by ``trst_n`` or five ``tck`` edges
+   with ``tms`` = 1.
+#. Assert and release ``rst_n``.
+#. Reload every record of the action store.
+#. Write ``CTRL.ENABLE``.
+
+Power
+-----
+
+The block's grid is an M8 and M9 mesh fed from the bump array over it.
+The specification's static IR limit of 3% per rail at 1.25 times peak power
+is measured from the bumps, and the block takes all of it, since no level
+of the chip's grid lies between the bumps and the block's mesh. A chip that
+inserts a grid of its own between them must share the limit out, since the
+drops add.

@@ -1,0 +1,719 @@
+Specification
+=============
+
+``talc_fcap`` is one of the four flow-cache action processors of a
+dual-port 400GbE SmartNIC. A header window of 128 bytes arrives from the
+parser in two 512-bit beats, together with the parser's 320-bit flow key
+and 64 bits of metadata. We hash the key with CRC-32, look it up in a
+two-way, 256-set flow cache, fetch the action record of a hit, rewrite the
+window with up to four micro-ops and send it to the queue manager in
+arrival order, at one packet every two cycles (530 Mpps). Misses go east to
+the flow-table manager, and later packets keep flowing into the header
+buffer while up to 16 misses wait for their fills.
+
+The block is implemented flat, as one level, in ASAP7 at 1.06 GHz
+(0.943 ns). It has about 50,000 placed cells (estimate) and 14 SRAM macros.
+The ports, formats and registers are specified in the Interface document,
+and the units and the signals between them in the Microarchitecture notes.
+
+Function
+--------
+
+A packet passes through these steps:
+
+- ``hdr_rx`` takes the two beats, allocates a slot in the 64-entry
+  completion ring and writes the window into the header buffer.
+- ``flow_hash`` computes the CRC-32 of the key in two stages. The low eight
+  bits of the hash select the set.
+- ``flow_lookup`` reads both ways of the set from the key store and
+  compares the keys. A hit whose age is below the lease counts as a miss.
+- ``miss_tracker`` checks every new key against the 16 pending misses and
+  against the fill that arrives in the same cycle. A new miss is sent to
+  the flow-table manager, and a packet whose key is already pending joins
+  that miss as a waiter.
+- ``cpl_tracker`` holds each slot until its action pointer is known and
+  releases packets strictly in arrival order.
+- ``action_fetch`` reads the window back from the header buffer and the
+  two-word action record from the action store.
+- ``encap_shifter`` pops and pushes tunnel headers, the rewrite slots apply
+  one micro-op each, and ``csum_update`` folds the checksum changes into
+  their fields.
+- ``hdr_tx`` sends the two beats with the new header length in TUSER.
+
+Firmware loads action records and reads counters over AXI4-Lite. The
+flow-table manager owns the full flow table and answers every miss with a
+fill, which installs the key in the cache and resolves the waiting packets.
+
+The size is set by ``REWRITE_SLOTS``, planned at 4 and accepted from 3 to
+5. The action record width and the packet rate do not change with it. Each
+slot adds one pipeline cycle and about 3,500 cells (estimate).
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Reset
+   * - ``clk``
+     - 0.943 ns
+     - chip PLL
+     - ``rst_n``
+   * - ``clk_lite``
+     - 1.886 ns
+     - chip divider, ``clk``/2
+     - ``lite_rst_n``
+   * - ``tck``
+     - 20 ns
+     - tester or the chip's TAP chain
+     - ``trst_n``
+
+``clk_lite`` enters on its own port, with its rising edges on every second
+rising edge of ``clk``. The AXI4-Lite port is then timed against the same
+divided clock that the master uses. A divider inside the block would start
+in an unknown phase relative to the master's divider.
+
+``clk`` and ``clk_lite`` are related clocks. They are timed together, and
+no synchronizer sits between them. The chip holds the skew between the two
+clock ports to 20 ps at most, and the constraints add it to the
+uncertainty of every path between the two clocks. ``tck`` is asynchronous
+to both.
+
+We sign off three modes:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode
+     - Clocks
+     - Use
+   * - ``func``
+     - ``clk``, ``clk_lite``, ``tck`` at their periods
+     - normal operation
+   * - ``shift``
+     - every clock but ``tck`` at 10 ns from the tester
+     - scan shift and slow capture, ``test_mode`` = 1
+   * - ``mbist``
+     - as ``func``
+     - March C- on all 14 macros at 0.943 ns
+
+Resets
+------
+
+Each domain has a ``reset_sync``, which asserts asynchronously and releases
+after two rising edges of its clock. Every other flop takes its domain's
+synchronized reset synchronously, because ASAP7's scan flops have no
+asynchronous clear and every functional flop must be scannable. The TAP
+state, instruction, ``test_mode`` and ``bist_enable`` flops are the
+exception. ``trst_n`` clears them asynchronously, so the TAP can be reset
+while ``tck`` is stopped.
+
+No port accepts a transfer while the logic behind it is in reset. The ready
+outputs are ANDed with their domain's synchronized reset, so they fall as
+soon as the reset is asserted.
+
+Reset of one domain alone
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``rst_n`` (main domain):
+
+- Packets in flight, pending misses, the valid bits of the cache, the
+  counters, the epoch, the lease and the tested flag are cleared.
+- The macro contents stay, but the cache reads as empty.
+- ``hdr_in_tready`` and ``fill_ready`` fall at once. ``hdr_out_tvalid`` and
+  ``miss_req_valid`` fall at the next rising edge of ``clk``. A packet half
+  sent on the header-out port is cut, and the queue manager recognizes it
+  by the rule in the Integration notes, section Header out.
+- An AXI4-Lite access that needs the main domain completes with SLVERR and
+  has no effect, except that a COMMIT already in progress may have been
+  written. ``ID`` and the staging registers answer as usual.
+- After the reset the ports stay closed until firmware sets
+  ``CTRL.ENABLE``.
+- A fill that arrives afterwards for a miss sent before the reset is
+  dropped and counted, because its key no longer matches its entry's key.
+  If the entry has since been given the same key, the fill answers it.
+
+``lite_rst_n`` (AXI4-Lite domain):
+
+- The AXI4-Lite port accepts nothing while the reset is asserted, and
+  pending responses are lost.
+- The staged action-store word is lost. A commit already handed to the main
+  domain completes there with the word that was staged.
+- Packet traffic goes on. The epoch, lease, counters and the open or closed
+  state of the ports live in the main domain and are kept.
+
+``trst_n`` (TAP):
+
+- The TAP goes to Test-Logic-Reset with IDCODE selected. ``test_mode`` and
+  ``bist_enable`` fall, and a running BIST stops.
+- Packet traffic goes on. If a test had set the tested flag, the ports stay
+  closed until ``rst_n``, as below.
+
+Test lock
+~~~~~~~~~
+
+Scan and memory BIST overwrite flops and macros. Entering SCAN_MODE or
+MBIST_RUN sets a tested flag in the main domain, which closes the header-in
+and fill ports, stops new output packets and clears the valid bits. Packets
+in flight are lost. Only ``rst_n`` clears the flag, also after a BIST
+stopped by ``trst_n``. Firmware then reloads the action store before it
+sets ``CTRL.ENABLE``.
+
+Pipeline and hit path
+---------------------
+
+Every macro group runs on a fixed two-cycle schedule from reset. A flop
+``phase_a`` is 0 in the first cycle after ``rst_n`` is released and toggles
+every cycle. Phase A is the cycle with ``phase_a`` = 1.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Phase A
+     - Phase B
+   * - Key store
+     - lookup read
+     - fill read or fill write
+   * - Header buffer
+     - read for the head packet
+     - write of an arriving packet
+   * - Action store
+     - record word 0 read
+     - record word 1 read, or a CSR commit in a pair with no head read
+
+A packet whose first beat arrives in phase A waits one cycle in ``hdr_rx``,
+so that its key-store read falls in phase A. Back-to-back packets keep
+their phase, and the rate is unchanged. A head slot resolved by a fill
+waits for the next phase A.
+
+The hit path, counted from the cycle in which beat 0 is accepted on
+``hdr_in``, with no contention and ``hdr_out_tready`` high:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cycle
+     - Phase
+     - Stage
+   * - 0
+     - B
+     - beat 0 registered with key and metadata
+   * - 1
+     - A
+     - beat 1 registered, slot allocated, CRC stage 1
+   * - 2
+     - B
+     - hash registered, window written to the header buffer
+   * - 3
+     - A
+     - key-store read at ``hash[7:0]``, miss entry reserved
+   * - 4
+     - B
+     - way compare, valid bits and lease; hash compared with the 16
+       pending misses and this cycle's fill
+   * - 5
+     - A
+     - full-key confirm of a hash match, also against this cycle's fill;
+       slot resolved
+   * - 6
+     - B
+     - head slot selected and taken
+   * - 7
+     - A
+     - header-buffer read and action-store word 0 read
+   * - 8
+     - B
+     - action-store word 1 read; shifter on the window and word 0
+   * - 9
+     - A
+     - shifter, template from word 1 inserted
+   * - 10 to 13
+     -
+     - rewrite slots 0 to 3, one stage each
+   * - 14
+     -
+     - checksum fold, new header length
+   * - 15
+     -
+     - beat 0 on ``hdr_out`` (beat 1 in cycle 16)
+
+The hit latency is 15 cycles, or 16 when beat 0 arrives in phase A. The
+specification's limit is 24, which leaves 8 cycles for stages that timing
+may need. Each added rewrite slot adds one cycle, so 5 slots give 16 or 17.
+
+The packet rate follows from the macros. At full rate each group makes one
+access in each phase, and the input and output ports carry a beat in every
+cycle. A CSR commit takes the place of one head read, so each commit costs
+one packet slot (two cycles). Fills take one read and one write in phase B
+cycles, so at most one fill every four cycles is installed.
+
+Miss and fill rules
+-------------------
+
+The miss tracker and the lookup are designed together under these rules,
+which the models in ``model/`` check:
+
+- A miss entry goes ALLOC, SENT, FILLED (holding the action pointer) and
+  FREE. A lookup reserves a free entry before its key-store read and
+  returns it if it hits or merges, so no lookup waits for an entry after
+  its read. When no entry is free, the read is held and backpressure
+  reaches ``hdr_in_tready``.
+- An entry is freed only when its install write is done, no waiter is left
+  unresolved, and every lookup whose key-store read came before that write
+  has passed its confirm stage.
+- A new key is compared by hash with every live entry and with the fill
+  accepted in the same cycle. A hash match is confirmed on the full key one
+  cycle later, and the confirm stage also compares its tag with the fill
+  accepted in that cycle. A confirmed match on a SENT entry joins it as a
+  waiter. On FILLED, or on a fill accepted in either cycle, the packet is
+  resolved at once. A hash match with a different key uses the reserved
+  entry.
+- Each fill does its read, compare and write in phase B cycles, one fill at
+  a time. The key's own way is updated in place if present (an expired copy
+  too), else an invalid way is taken, else the way that is not most
+  recently used. A key is never held in both ways.
+- A fill whose echoed key differs from its entry's key is dropped and
+  counted. This covers fills that arrive after a main reset for misses sent
+  before it.
+- A fill with the install flag clear resolves its waiters and writes
+  nothing into the cache.
+
+Firmware reuses an action record only after a drain (``CTRL.DRAIN``) that
+started after the flow was withdrawn. A fill taken before the withdrawal
+can still install the flow after it, so the Integration notes add a drain
+ahead of the withdrawal.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Store
+     - Macros
+     - Word
+   * - Key store
+     - 6 x ``fakeram_256x128``
+     - per way 384 bits over three macros: key 320, action pointer 8, age 16
+   * - Action store
+     - 4 x ``fakeram_256x128``
+     - 512 bits; a record is two words, micro-ops, lengths and operands in
+       word 0 and the 56-byte template in word 1
+   * - Header buffer
+     - 4 x ``fakeram7_64x256``
+     - 1024 bits, one window per slot
+
+- The macros are single-port. Read data comes from their own output
+  register 218 ps after the clock, which we take as 240 ps with the 10%
+  derate for a view that has one corner. Setup and hold are 50 ps.
+- The valid bits (2 x 256) and one most-recently-used bit per set are
+  flops, so a flush is a flop write and the victim is chosen without
+  reading ages.
+- The age of an entry is the epoch at its install. A hit whose age is below
+  the lease counts as a miss, which bounds how long a cached flow outlives
+  a firmware change.
+- We use our own behavioural models of both macros (one-cycle read, read
+  before write, output held while not enabled). ``fakeram7_64x256`` ships
+  no model, and the shipped ``fakeram_256x128`` model ORs its writes.
+
+Floorplan
+---------
+
+The block is a tall strip between the parser to the north and the queue
+manager to the south. The window flows from north to south down the
+centre. The macros obstruct only M1 to M4, so signals cross them on M5 to
+M7.
+
+Edge budget
+~~~~~~~~~~~
+
+The macros stand on the two long edges with their pins towards the centre.
+Their heights do not fit in one column on each edge:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macros
+     - Size (um, from the LEF)
+     - Edge used (um)
+   * - 6 key store
+     - 16.72 x 84
+     - 504
+   * - 4 action store
+     - 16.72 x 84
+     - 336
+   * - 4 header buffer
+     - 33.25 x 46.8
+     - 187.2
+   * - Total
+     -
+     - 1,027.2
+
+Two long edges of 470 um give 940 um, so the action store sits two deep.
+Each of its two pairs faces across a 4 um pin channel and takes 84 um of
+one edge. The edge then carries 859.2 um of macros, 429.6 um a side, and
+the 40.4 um left on each side is the south band.
+
+Core size
+~~~~~~~~~
+
+- Macro area is 10 x 16.72 x 84 + 4 x 33.25 x 46.8 = 14,044.8 + 6,224.4 =
+  20,269.2 um2.
+- Standard cells are about 13,000 um2 after scan (estimate). About 26,000
+  scan flops at 0.365 um2 (``SDFHx1``) give 9,500 um2, and 28,000 other
+  cells at about 0.12 um2 give 3,400 um2.
+- Utilization counts cells and macros over the core, so 53% gives
+  (13,000 + 20,270) / 0.53 = 62,770 um2.
+- At 3.5 to 1 that is 133.9 by 468.7 um. We take a core of 134 by 470 um
+  (62,980 um2, 52.8%), rounded by the floorplan script to the site and row
+  grid (0.054 by 0.27 um).
+
+The outline is fixed at RTL freeze from the measured cell area.
+
+Bands
+~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band, north to south
+     - Height
+     - West edge
+     - Centre
+     - East edge
+   * - Key store
+     - 252 um
+     - way 0, 3 macros, MY, pins east
+     - ingress, hash, miss tracker, lookup, completion tracker, CSR, TAP,
+       BIST controller
+     - way 1, 3 macros, R0, pins west
+   * - Header buffer
+     - 94 um
+     - 2 macros, MY
+     - header-buffer write and read registers, action fetch
+     - 2 macros, R0
+   * - Action store
+     - 84 um
+     - facing pair: outer MY, inner R0
+     - shifter, first rewrite slots
+     - facing pair: outer R0, inner MY
+   * - South
+     - 40 um
+     -
+     - last rewrite slots, checksum, egress
+     -
+
+The window crosses each band boundary once. It is written into the buffer
+band, read out of it into the action band, where the action record joins
+it from the sides, and passed south to egress.
+
+The centre of each band, without keep-outs, and a first estimate of the
+cells it holds:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Band
+     - Centre width
+     - Centre area
+     - Cells (estimate)
+     - Density (estimate)
+   * - Key store
+     - 100.6 um
+     - 25,340 um2
+     - 6,700 um2
+     - 26%
+   * - Header buffer
+     - 67.5 um
+     - 6,350 um2
+     - 700 um2
+     - 11%
+   * - Action store
+     - 59.1 um
+     - 4,970 um2
+     - 3,100 um2
+     - 62%
+   * - South
+     - 134 um
+     - 5,360 um2
+     - 2,500 um2
+     - 47%
+
+The action band is the densest, because the shifter's byte multiplexers
+and two slots sit there. If placement shows it above about 70%, the second
+slot moves to the south band, which costs no cycle.
+
+Routing across the action band
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The 1024-bit window crosses the action band from north to south, with
+macros on both sides and few tracks between them. Vertical tracks across
+one horizontal cut:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Pitch
+     - Width available
+     - Tracks
+   * - M3
+     - 36 nm
+     - 59.1 um, centre only
+     - 1,642
+   * - M5
+     - 48 nm
+     - 134 um, over the macros too
+     - 2,791
+   * - M7
+     - 64 nm
+     - 134 um, over the macros too
+     - 2,093
+   * - Total
+     -
+     -
+     - 6,526
+
+We keep half of M3 for local wiring and charge about 15% of M5 and M7 to
+the power straps (estimate), which leaves about 5,000 tracks. The demand at
+the worst cut, at the band's north boundary, is the window (1,024), the
+action-store write data, address and enables from the action fetch (522),
+the metadata and lengths (about 80) and stage control (about 50), so about
+1,680 nets or 34% of what is left (estimate). Inside the band the demand
+falls to about 1,500, since each slot keeps only its own micro-op and
+operand (92 bits).
+
+Horizontally, each action-store pair has 2 x 267 signal and clock pins in
+its channel. They leave over the inner macro on M6, which has 1,312 tracks
+over its 84 um. With about 20% of M6 taken by the macro grid (estimate),
+that is about 51% of the tracks.
+
+Pins
+~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Pins
+     - Edge and layers
+   * - ``hdr_in_``
+     - 899
+     - north, M5 and M7
+   * - ``hdr_out_``
+     - 587
+     - south, M5 and M7
+   * - ``miss_req_``, ``fill_``
+     - 772
+     - east, M6, upper part beside the miss tracker
+   * - ``s_axil_``
+     - 114
+     - west, M6, mid-way up
+   * - clocks, resets, TAP
+     - 9
+     - west, M6, mid-way up
+   * - ``scan_``
+     - 33
+     - west, M6, ``scan_in[k]`` and ``scan_out[k]`` at the height of chain
+       ``k``
+
+The north edge offers 1,395 M5 and 1,046 M7 sites at twice the track
+pitch, against 899 pins. The east pins run over the key-store macros on M6.
+
+Clock
+~~~~~
+
+``clk`` and ``clk_lite`` enter mid-way up the west edge and are distributed
+along the centre of the strip. The macro clock pins hang on the register
+tree at a tap early enough that the 50 ps hold of the macro inputs needs no
+delay cells. Hold repair at the 2,436 macro inputs would otherwise add
+several buffers to each.
+
+Power grid
+~~~~~~~~~~
+
+- M8 and M9 form a mesh under a VDD/VSS bump array at 50 um pitch. VDD and
+  VSS alternate, so the bumps of one rail are 100 um apart along a row. A
+  core of 134 by 470 um lies under 2 or 3 bump columns and 9 or 10 rows.
+- The cell rails run horizontally, like M8. Narrow vertical M5 straps, with
+  M6 and M7 connections, carry them up to M8, and their tracks are charged
+  to the routing budget above.
+- The macro supply pins (M4) join the mesh through a macro grid on M5 to
+  M7.
+- Sign-off gets the bumps as power sources, each bump feeding the M9
+  straps under its pad.
+
+Budgets
+-------
+
+Cells
+~~~~~
+
+About 54,000 cells after synthesis at four slots (estimate), of which about
+26,000 are flops: completion tracker 5,300, miss tracker 5,800 and the
+window stages 7,000. Placement adds tree, repair and hold buffers, so the
+placed count is the one held to the planned 50,000, and ``REWRITE_SLOTS``
+is set from the first placed count. The limits carry a ceiling of 100,000
+synthesized cells.
+
+Timing per stage
+~~~~~~~~~~~~~~~~
+
+- The period of 943 ps less 28 ps of setup uncertainty leaves 915 ps, and
+  5% OCV leaves about 870 ps for a stage.
+- In the slow library a scan flop takes about 66 to 100 ps from clock to
+  output and 42 to 66 ps of setup, depending on load (estimate). That
+  leaves 710 to 760 ps of logic, or 12 to 15 gate levels at 50 to 60 ps
+  each with local wiring (estimate).
+- After a macro read at 240 ps, 675 ps are left, and about 650 ps after
+  OCV. With setup that is 10 to 11 gate levels, and the wire from the
+  action-store pins over the inner macro comes out of it.
+- Paths between ``clk`` and ``clk_lite`` get one ``clk`` period at most,
+  with 48 ps of setup and 28 ps of hold uncertainty (the clocks' 28 and
+  8 ps plus the 20 ps port skew).
+- Hold uncertainty is 8 ps within a clock. The macro inputs need 50 ps of
+  hold, which the early macro clock tap provides.
+
+Ports
+~~~~~
+
+Every input is registered at the boundary and every output comes from a
+flop, so each port gets the period less uncertainty and the outside delay.
+The exceptions are the ready inputs of the channels that the block drives,
+which steer the load enable of their output register through a buffer tree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Interface
+     - Clock
+     - Outside
+     - Inside
+     - Inside after OCV
+   * - ``hdr_in_``, ``hdr_out_``
+     - ``clk``
+     - 380 ps
+     - 535 ps
+     - 510 ps
+   * - ``miss_req_``, ``fill_``
+     - ``clk``
+     - 515 ps
+     - 400 ps
+     - 380 ps
+   * - ``s_axil_``
+     - ``clk_lite``
+     - 950 ps
+     - 908 ps
+     - 865 ps
+   * - ``tms``, ``tdi``, ``tdo``
+     - ``tck``
+     - 10 ns
+     - 9.97 ns
+     - 9.5 ns
+   * - all, in ``shift``
+     - ``clk`` and ``clk_lite`` at 10 ns
+     - 5 ns
+     - 4.97 ns
+     - 4.7 ns
+
+The tightest are the ready inputs. ``hdr_out_tready`` reaches about 590
+flops, and a buffer tree of three levels, the multiplexer and setup take
+about 260 ps of its 510 (estimate). ``miss_req_ready`` reaches about 390
+flops and takes about 230 ps of its 380 (estimate). The registers on port
+paths sit near the mean clock arrival, as sign-off requires.
+
+Static IR drop
+~~~~~~~~~~~~~~
+
+The specification allows 3% per rail at 1.25 times peak power. The grid is
+linear, so this is 2.4% at the peak workload itself, which is what
+sign-off measures on the workload run: 16.8 mV at 0.7 V.
+
+The bumps sit over the block and feed its own M9 straps, with no other
+level of the chip's grid between them. The whole 2.4% is therefore the
+block's share. Within the block we aim at the following split:
+
+- M9 and M8 mesh between the bumps: 0.6%
+- vias and M7 to M5 straps down to the rails: 0.6%
+- M5 straps and cell rails: 1.2%
+
+Power
+~~~~~
+
+Sign-off computes power from the workload run on the final netlist, with
+extracted parasitics, at the signed-off period and the typical corner. The
+workload is the peak case: back-to-back minimum packets, all hits,
+four-slot actions with tunnel push, and fills arriving. The macro views
+carry 2.69 pJ of clock-pin energy a cycle that the specification does not
+count, so sign-off's power run uses run-time copies of the views without
+power groups, and each macro counts once at 2.0 mW (256x128) or 1.5 mW
+(64x256).
+
+A first estimate at the typical corner:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Basis
+     - Power (estimate)
+   * - Macros
+     - 10 x 2.0 + 4 x 1.5 mW
+     - 26 mW
+   * - Flop clock pins
+     - 26,000 flops at about 1 fJ a cycle, gated stages at half rate
+     - 15 to 28 mW
+   * - Clock tree
+     - about half the flop clock-pin power
+     - 8 to 14 mW
+   * - Data and logic
+     - window stages at about half their bits toggling per packet
+     - 10 to 20 mW
+   * - Leakage
+     - typical corner
+     - about 1 mW
+   * - Total
+     -
+     - 60 to 90 mW
+
+At 75 mW the current is about 107 mA a rail, or 7 to 9 mA a bump.
+
+Test
+----
+
+- Full scan with clock gating: 16 chains, ordered by placement, with
+  lengths within 2% of each other. Lockup latches go where a chain crosses
+  from the ``clk`` tree to the ``clk_lite`` tree. The TAP flops stay out of
+  the chains, since they control test, and no chain ends on a
+  synchronizer's first stage.
+- Every clock gate is an ``ICGx1`` with ``scan_en`` on its test enable.
+- The TAP instructions are BYPASS, IDCODE, SCAN_MODE, MBIST_RUN and
+  MBIST_STATUS. The BIST start and done cross with two-flop synchronizers,
+  and the fail bits are read only with done.
+- The BIST controller sits at mid-strip and sends a registered address and
+  operation bus to the 14 wrappers. Each wrapper expands the data
+  background and compares locally, so only 14 fail bits return.
+- In test mode each wrapper XOR-compacts address, write data and enables
+  into a scan-observed register and replaces the read data with a
+  scan-loaded value. The reason is the bridging-defect data in Defect
+  Coverage Analysis of Partitioned Testing, Section 8, Tables 10 and 11:
+  many likely defects sit between memories and logic, where scan alone
+  cannot see them.
+
+Sign-off
+--------
+
+The configuration is ``signoff/talc_fcap.toml``, which includes the locked
+limits. It times the modes ``func``, ``shift`` and ``mbist`` with the
+clocks ``clk``, ``clk_lite`` and ``tck``. The bench gives the figures
+``mpps`` from the workload run (at least 530) and ``hit_latency_cycles``
+from the latency run (at most 24).
+
+Our own scripts cover what the command does not: scan shift through every
+chain, the four-state check that no control output is unknown after reset,
+MBIST on the routed netlist, utilization, SLVT share (at most 35% of
+instances), chain balance, pin sides, macro orientation and keep-outs.
