@@ -40,8 +40,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - These ready inputs steer the load enable of their output register
        directly. The ready outputs come from flops with a two-entry skid
        buffer behind them.
-     - testbench run to be named (random ready on every port, with a
-       protocol checker on each stream and on AXI4-Lite)
+     - backpressure run (random ready on every port), with a protocol
+       checker on each stream and AXI4-Lite channel in every run
    * - 3
      - On a cold cache, 16 new flows take every miss entry. The 17th waits
        in its compare stage after its key-store read, and no entry may be
@@ -50,8 +50,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - A lookup reserves an entry before its read, and the read is held
        when none is free. An entry is freed after its install, with no
        waiter left and every earlier lookup past its confirm stage.
-     - miss-pipeline model (``model/miss_pipeline.m``); testbench run to
-       be named (17 and more new flows after reset)
+     - miss-pipeline model (``model/miss_pipeline.m``); misses run (every
+       entry sent, then more new keys)
    * - 4
      - Beat 0 in cycles 0 and 3 gives key-store reads in cycles 3 and 6,
        of opposite parity. The second read meets a fill's read or write on
@@ -59,8 +59,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - major
      - ``hdr_rx`` holds a packet one cycle when needed, so that its
        key-store read falls in phase A. The phases are fixed from reset.
-     - testbench run to be named (random gaps between packets, fills at
-       full rate); the assertion of row 1
+     - backpressure run (random gaps between beats, fills back to back);
+       the assertion of row 1
    * - 5
      - A tunnel push for a 64-byte and a 1,500-byte packet of one flow.
        With the slots ahead of the shifter, both leave with the template's
@@ -69,8 +69,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - The shifter runs first and the slots after it, with offsets in
        output bytes. The LEN micro-op writes the length from the frame
        length and the push and pop lengths, ahead of the checksum fold.
-     - testbench run to be named (tunnel push at two frame lengths, outer
-       checksum checked against the reference model); workload run
+     - rewrite run (tunnel push at two frame lengths, outer and inner
+       checksums checked against the reference model); workload run
    * - 6
      - A miss entry is SENT in a packet's compare cycle and its fill is
        taken in the next cycle, the confirm. The packet joins the entry
@@ -79,8 +79,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - blocker
      - The confirm stage also matches the fill taken in its own cycle. An
        entry is freed only when no waiter is left unresolved.
-     - miss-pipeline model; testbench run to be named (a fill at every
-       cycle offset from a packet of the same key)
+     - miss-pipeline model; fills run (a fill at every cycle offset from a
+       packet of the same key)
    * - 7
      - All 16 entries are SENT, and a new key's hash matches a live entry
        of another key. The decision to allocate comes a cycle after the
@@ -88,7 +88,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - blocker
      - As row 3. The entry is reserved before the read, so a hash match
        with a different key uses it.
-     - as row 3, with forced hash collisions
+     - miss-pipeline model; misses run (keys with equal CRC-32, with every
+       entry sent)
    * - 8
      - ``rst_n`` is asserted just before beat 0's handshake. The parser
        counts the beat as taken, the block forgets it, and every later
@@ -98,8 +99,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - The ready outputs fall with the reset. ``hdr_rx`` drops a lone
        beat 1. The Integration notes, section Header out, give the rule by
        which the queue manager drops a cut packet.
-     - testbench run to be named (a reset at each beat of each port, then
-       an access in the first cycle after the reset)
+     - resets run (a main reset at each beat of each port, then an access
+       in the first cycle after the reset); framing run
    * - 9
      - The BIST is started with traffic running and stopped by ``trst_n``
        at cycle 1,000. The valid bits are still set, and the action fetch
@@ -108,8 +109,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - SCAN_MODE and MBIST_RUN set a tested flag that closes the ports,
        stops new packets and clears the valid bits until ``rst_n``.
        Firmware reloads the action store before ENABLE.
-     - testbench run to be named (BIST under traffic stopped by
-       ``trst_n``, ports seen closed, then reset, reload and traffic)
+     - tap run (BIST stopped by ``trst_n``, traffic refused, then reset,
+       reload and traffic)
    * - 10
      - Sign-off lets the synthesized netlist hold 1.5 times the ``cells``
        limit, so 150,000 cells would pass.
@@ -166,8 +167,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - minor
      - ``tdo`` is launched on the rising edge and timed against it. The
        chip retimes TDO to the falling edge at its pin.
-     - sign-off checks ``sdc`` and ``slack`` in every mode; testbench run
-       to be named (TAP instructions and IDCODE)
+     - sign-off checks ``sdc`` and ``slack`` in every mode; tap run
+       (IDCODE, instruction capture and BYPASS)
    * - 16
      - The chip powers up with ``tck`` stopped and ``trst_n`` low. The TAP
        flops wait for a ``tck`` edge to reset, so ``test_mode`` or the BIST
@@ -176,9 +177,9 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - blocker
      - ``trst_n`` clears the TAP state, the instruction, ``test_mode`` and
        the BIST enable asynchronously.
-     - our four-state reset check (no control output unknown after reset,
-       ``tck`` stopped); sign-off check ``slack`` (recovery and removal);
-       testbench run to be named (``trst_n`` with ``tck`` stopped)
+     - tap run (``trst_n`` with ``tck`` stopped); our four-state reset
+       check (no control output unknown after reset); sign-off check
+       ``slack`` (recovery and removal)
    * - 17
      - A packet resolved with pointer ``p`` waits behind a miss. Firmware
        withdraws its flow and commits another flow's record at ``p``, and
@@ -189,8 +190,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
        only after a drain started after the flow was withdrawn. The
        Integration notes add a drain ahead of the withdrawal, for fills
        already taken that would install the flow again.
-     - testbench run to be named (record reuse under traffic with misses
-       waiting)
+     - control run (a record replaced during traffic and reused after the
+       drain)
    * - 18
      - The lease was reset with the AXI4-Lite domain, so after a lite reset
        every expired flow hit again with its old pointer. After an epoch
@@ -200,8 +201,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - The epoch and the lease live in the main domain and are reset by
        ``rst_n`` only. A wrap of the epoch clears the valid bits and the
        lease.
-     - testbench run to be named (lite reset with expired flows cached,
-       and an epoch wrap)
+     - epoch run (flows renewed before the wrap, cleared by it); resets
+       run (AXI4-Lite reset during traffic)
    * - 19
      - The chip's divider delivers ``clk_lite`` 20 ps after ``clk`` at the
        ports. A path between the two clocks closed with 8 ps of hold
@@ -219,8 +220,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - A record is two words, micro-ops, lengths and operands in word 0
        and the template in word 1, read in the other phase. A CSR commit
        takes the place of one head read.
-     - workload run (two reads a packet at 530 Mpps); testbench run to be
-       named (commits under full traffic)
+     - workload run (two reads a packet at 530 Mpps); control run
+       (commits during traffic)
    * - 21
      - The parser is reset after sending beat 0. The block holds that beat
        and takes the next packet's beat 0 as its beat 1, so two packets
@@ -228,5 +229,5 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - major
      - A beat 0 that arrives where a beat 1 is due replaces the held beat
        0, and the dropped beat is counted in ``CNT_RX_DROP``.
-     - testbench run to be named (parser-side framing breaks between
-       beats, with ``CNT_RX_DROP`` checked)
+     - framing run (a beat 0 replaced by a new one, lone last beats,
+       random framing with backpressure)
