@@ -224,6 +224,11 @@ SCAN_MODE and MBIST_RUN overwrite the flops and the macros and set the
 tested flag (``STATUS`` bit 1), which keeps the ports closed and makes
 ENABLE ignored. This also holds for a BIST stopped by ``trst_n``.
 
+Before a test, firmware stops the traffic upstream and waits until the
+block is at rest. A packet released just before the BIST starts can read
+macros that the BIST is already driving, and then leaves with undefined
+content. After the test:
+
 #. Return the TAP to Test-Logic-Reset, by ``trst_n`` or five ``tck`` edges
    with ``tms`` = 1.
 #. Assert and release ``rst_n``.
