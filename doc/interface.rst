@@ -331,20 +331,20 @@ and ``fill_ready`` are both 1, and each one taken adds one to ``CNT_FILL``.
 - With install = 1, every packet waiting on the tag is resolved with the
   action pointer, and the key is written into the cache with that pointer
   and the current epoch as its age. The set is the one of the request's
-  hash, and the echoed hash is not checked. The key's own way is used if the set
-  holds it (an expired copy too), else an invalid way, else the way that is
-  not most recently used.
+  hash, and the echoed hash is not checked. The key's own way is used if
+  the set holds it (an expired copy too), else the lower invalid way, else
+  the way that is not most recently used. A flush in the cycle of that
+  write wins, and the key is then not valid.
 - With install = 0, the waiting packets are resolved with the pointer and
   nothing is written into the cache. The next packet of that key misses
   again.
-- A fill whose key differs from the key of its tag's entry is dropped. It
+- A fill is taken by its tag's entry only if that entry is waiting for a
+  fill (SENT) and holds the echoed key. Any other fill is dropped. It
   resolves nothing, changes nothing and adds one to ``CNT_FILL_DROP``.
 
 After a main reset, the manager may still send fills for requests taken
-before it. Each is dropped if its key differs from the key of its tag's
-entry, and otherwise taken as the answer for that key. A fill for a tag
-whose entry is not waiting for a fill, in any other case, is outside this
-specification.
+before it. They are dropped by the rule above, unless the tag's entry is
+waiting again for the same key, which the fill then answers.
 
 Action record
 -------------
@@ -529,7 +529,7 @@ issued after that response sees it.
    * - 0x0110
      - ``CNT_FILL_DROP``
      - RO, main
-     - fills dropped for a key mismatch
+     - fills dropped, for a key mismatch or an entry not waiting
    * - 0x0114
      - ``CNT_RX_DROP``
      - RO, main
@@ -660,9 +660,9 @@ Scan
 In SCAN_MODE, ``scan_en`` = 1 shifts the 16 chains from ``scan_in[k]`` to
 ``scan_out[k]`` on the rising edge of ``clk`` and ``clk_lite``, both run at
 10 ns by the tester, and with ``scan_en`` = 0 the tester applies capture
-cycles. The SRAM wrappers then replace each macro's read data with a scan-loaded value and
-show its address, data and enables in a scan-observed register. The TAP
-flops are in no chain.
+cycles. The SRAM wrappers then replace each macro's read data with a
+scan-loaded value and show its address, data and enables in a
+scan-observed register. The TAP flops are in no chain.
 
 Scan overwrites every flop. While ``test_mode`` is 1, all outputs of the
 block but ``tdo`` may toggle.

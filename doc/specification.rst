@@ -133,8 +133,8 @@ Reset of one domain alone
 - After the reset the ports stay closed until firmware sets
   ``CTRL.ENABLE``.
 - A fill that arrives afterwards for a miss sent before the reset is
-  dropped and counted, because its key no longer matches its entry's key.
-  If the entry has since been given the same key, the fill answers it.
+  dropped and counted, because its entry no longer waits for it with that
+  key. If the entry is waiting again for the same key, the fill answers it.
 
 ``lite_rst_n`` (AXI4-Lite domain):
 
@@ -255,7 +255,8 @@ Miss and fill rules
 -------------------
 
 The miss tracker and the lookup are designed together under these rules,
-which the models in ``model/`` check:
+which the models in ``model/`` check (the Miss and fill protocol notes give
+them cycle by cycle, with the models' results):
 
 - A miss entry goes ALLOC, SENT, FILLED (holding the action pointer) and
   FREE. A lookup reserves a free entry before its key-store read and
@@ -276,9 +277,9 @@ which the models in ``model/`` check:
   a time. The key's own way is updated in place if present (an expired copy
   too), else an invalid way is taken, else the way that is not most
   recently used. A key is never held in both ways.
-- A fill whose echoed key differs from its entry's key is dropped and
-  counted. This covers fills that arrive after a main reset for misses sent
-  before it.
+- A fill is taken only by a SENT entry that holds the echoed key. Any
+  other fill is dropped and counted. This covers fills that arrive after a
+  main reset for misses sent before it.
 - A fill with the install flag clear resolves its waiters and writes
   nothing into the cache.
 
