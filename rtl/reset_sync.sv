@@ -1,0 +1,20 @@
+// Reset synchronizer that asserts at once and releases after two clock edges.
+module reset_sync (
+  input  logic clk,
+  input  logic rst_in_n,
+  output logic rst_out_n
+);
+
+  logic [1:0] stages;
+
+  always_ff @(posedge clk or negedge rst_in_n) begin
+    if (!rst_in_n) begin
+      stages <= 2'b00;
+    end else begin
+      stages <= {stages[0], 1'b1};
+    end
+  end
+
+  assign rst_out_n = stages[1];
+
+endmodule
