@@ -1,0 +1,220 @@
+// Key-store lookup with the two-way compare, and the fill's read-compare-write.
+module flow_lookup (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         phase_a,
+  input  logic         scan_en,
+
+  input  logic         lk_valid,
+  input  logic [5:0]   lk_slot,
+  input  logic [319:0] lk_key,
+  input  logic [31:0]  lk_hash,
+
+  output logic         look_read,      // lookup register in its read cycle
+  output logic         look_compare,   // lookup register in its compare cycle
+  output logic [319:0] look_key,
+  output logic [31:0]  look_hash,
+
+  output logic         done_valid,     // result of the compare, one cycle later
+  output logic         done_hit,
+  output logic [7:0]   done_ptr,
+  output logic [5:0]   done_slot,
+
+  input  logic         fill_start,
+  input  logic [7:0]   fill_set,
+  input  logic [319:0] fill_key,
+  input  logic [7:0]   fill_ptr,
+  input  logic         fill_install,
+
+  output logic [1:0]   ks_ce,          // per way, three macros each
+  output logic [1:0]   ks_we,
+  output logic [7:0]   ks_addr,
+  output logic [383:0] ks_wdata,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [383:0] ks_rdata0,      // bits 383:344 are reserved
+  input  logic [383:0] ks_rdata1,
+  // verilator lint_on UNUSEDSIGNAL
+
+  input  logic         flush,
+  input  logic [15:0]  epoch,
+  input  logic [15:0]  lease,
+
+  output logic         ev_hit,
+  output logic         ev_expired
+);
+
+  // LOOKUP REGISTER
+  // Lookups come in phase B at most every second cycle, so one register
+  // serves both the read (phase A) and the compare (phase B).
+  logic [5:0]  look_slot;
+  logic        look_clk;
+
+  clock_gate u_look_gate (
+    .clk         (clk),
+    .enable      (lk_valid),
+    .test_enable (scan_en),
+    .gated_clk   (look_clk)
+  );
+
+  always_ff @(posedge look_clk) begin
+    look_key <= lk_key;
+    look_hash <= lk_hash;
+    look_slot <= lk_slot;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      look_read <= 1'b0;
+      look_compare <= 1'b0;
+    end else begin
+      look_read <= lk_valid;
+      look_compare <= look_read;
+    end
+  end
+
+  // FILL STAGES
+  logic       fill_compare;
+  logic       fill_write;
+  logic       fill_way;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      fill_compare <= 1'b0;
+      fill_write <= 1'b0;
+    end else begin
+      fill_compare <= fill_start;
+      fill_write <= fill_compare & fill_install;
+    end
+  end
+
+  // KEY-STORE PORT
+  // Phase A belongs to the lookup read, phase B to the fill read and write.
+  assign ks_ce[0] = look_read | fill_start | (fill_write & ~fill_way);
+  assign ks_ce[1] = look_read | fill_start | (fill_write & fill_way);
+  assign ks_we[0] = fill_write & ~fill_way;
+  assign ks_we[1] = fill_write & fill_way;
+  assign ks_addr = look_read ? look_hash[7:0] : fill_set;
+  assign ks_wdata = {40'd0, epoch, fill_ptr, fill_key};
+
+  // VALID AND MRU FLOPS
+  logic [255:0] valid0;
+  logic [255:0] valid1;
+  logic [255:0] mru;        // way most recently hit or installed
+  logic [7:0]   set;
+  logic         set_valid0;
+  logic         set_valid1;
+  logic         set_mru;
+  logic         mru_update;      // a hit from the previous cycle still to be marked
+  logic         hit_way;
+  logic [7:0]   hit_set;
+  logic         hit_overruled;   // a fill wrote the hit's set in the hit's compare cycle
+
+  // The compare cycle of a lookup is phase B and that of a fill phase A.
+  assign set = phase_a ? fill_set : look_hash[7:0];
+  assign set_valid0 = valid0[set];
+  assign set_valid1 = valid1[set];
+
+  // A hit counts as most recently used from its compare cycle on. Its flop is
+  // written a cycle later, to keep the write off the macro read path, so the
+  // fill compare of that cycle takes the hit's way directly.
+  assign mru_update = done_valid & done_hit & ~hit_overruled;
+  assign set_mru = (mru_update && hit_set == fill_set) ? hit_way : mru[set];
+
+  // WAY COMPARE
+  logic [319:0] compare_key;
+  logic         key_equal0;
+  logic         key_equal1;
+  logic         match0;
+  logic         match1;
+  logic         expired0;
+  logic         expired1;
+
+  assign compare_key = phase_a ? fill_key : look_key;
+  assign key_equal0 = ks_rdata0[319:0] == compare_key;
+  assign key_equal1 = ks_rdata1[319:0] == compare_key;
+  assign match0 = set_valid0 & key_equal0;
+  assign match1 = set_valid1 & key_equal1;
+  assign expired0 = ks_rdata0[343:328] < lease;
+  assign expired1 = ks_rdata1[343:328] < lease;
+
+  // LOOKUP RESULT
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      done_valid <= 1'b0;
+      done_hit <= 1'b0;
+      ev_expired <= 1'b0;
+    end else begin
+      done_valid <= look_compare;
+      done_hit <= look_compare & ((match0 & ~expired0) | (match1 & ~expired1));
+      ev_expired <= look_compare & ((match0 & expired0) | (match1 & expired1));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (look_compare) begin
+      done_ptr <= match1 ? ks_rdata1[327:320] : ks_rdata0[327:320];
+      done_slot <= look_slot;
+      hit_way <= match1;
+      hit_set <= look_hash[7:0];
+      hit_overruled <= fill_write & (fill_set == look_hash[7:0]);
+    end
+  end
+
+  assign ev_hit = done_valid & done_hit;
+
+  // FILL WAY CHOICE
+  // The key's own way, expired or not, else an invalid way, else the way
+  // not most recently used. A key is never held in both ways.
+  always_ff @(posedge clk) begin
+    if (fill_compare) begin
+      if (match0) begin
+        fill_way <= 1'b0;
+      end else if (match1) begin
+        fill_way <= 1'b1;
+      end else if (!set_valid0) begin
+        fill_way <= 1'b0;
+      end else if (!set_valid1) begin
+        fill_way <= 1'b1;
+      end else begin
+        fill_way <= ~set_mru;
+      end
+    end
+  end
+
+  // Fill writes mark their way in phase B, lookup hits theirs in phase A.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      valid0 <= '0;
+      valid1 <= '0;
+      mru <= '0;
+    end else begin
+      if (flush) begin
+        valid0 <= '0;
+        valid1 <= '0;
+      end else if (fill_write) begin
+        if (fill_way) begin
+          valid1[fill_set] <= 1'b1;
+        end else begin
+          valid0[fill_set] <= 1'b1;
+        end
+      end
+      if (fill_write) begin
+        mru[fill_set] <= fill_way;
+      end else if (mru_update) begin
+        mru[hit_set] <= hit_way;
+      end
+    end
+  end
+
+  // ASSERTIONS
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (!(look_read && (fill_start || fill_write)));
+      assert (!(look_read && !phase_a));
+      assert (!((fill_start || fill_write) && phase_a));
+      assert (!((look_compare || fill_compare) && match0 && match1));
+    end
+  end
+
+endmodule
