@@ -1,6 +1,7 @@
 // Back-end datapath from the head slot to the header-out stream.
 module egress_path #(
-  parameter int REWRITE_SLOTS = 4
+  parameter int REWRITE_SLOTS = 4,
+  localparam int OP_BITS = 84    // micro-op and operand bytes 0 to 8; no op reads byte 9
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -32,18 +33,201 @@ module egress_path #(
   input  logic          scan_en
 );
 
-  assign head_take = 1'b0;
-  assign hb_rd_en = 1'b0;
-  assign hb_rd_slot = '0;
-  assign as_ce = 1'b0;
-  assign as_we = 1'b0;
-  assign as_addr = '0;
-  assign as_wdata = '0;
-  assign commit_ack = 1'b0;
-  assign hdr_out_tvalid = 1'b0;
-  assign hdr_out_tdata = '0;
-  assign hdr_out_tuser = '0;
-  assign hdr_out_tlast = 1'b0;
-  assign ev_pkt_out = 1'b0;
+  // LINKS BETWEEN STAGES
+  // Link k enters slot k's register, link REWRITE_SLOTS the checksum unit. Each
+  // link is driven from the register before it, the shifter's capture for link 0.
+  logic                             link_valid [REWRITE_SLOTS+1];
+  logic [1023:0]                    link_window [REWRITE_SLOTS+1];
+  logic [111:0]                     link_partial [REWRITE_SLOTS+1];
+  logic [31:0]                      link_pair [REWRITE_SLOTS+1];
+  logic [1:0]                       link_sel_last [REWRITE_SLOTS+1];
+  logic [1:0]                       link_sel_prior [REWRITE_SLOTS+1];
+  logic [1:0]                       link_sel_older [REWRITE_SLOTS+1];
+  logic [31:0]                      link_acc_a [REWRITE_SLOTS+1];
+  logic [31:0]                      link_acc_b [REWRITE_SLOTS+1];
+  logic [7:0]                       link_target_a [REWRITE_SLOTS+1];
+  logic [7:0]                       link_target_b [REWRITE_SLOTS+1];
+  logic [REWRITE_SLOTS*OP_BITS-1:0] link_ops [REWRITE_SLOTS+1];
+  logic [7:0]                       link_len_delta [REWRITE_SLOTS+1];
+  logic [7:0]                       link_length [REWRITE_SLOTS+1];
+  logic [63:0]                      link_meta [REWRITE_SLOTS+1];
+  logic                             stage_full [REWRITE_SLOTS+1];   // stage cannot take a packet this cycle
+
+  // FETCH
+  // A head is taken only while stages 1 and 3 (slot registers, or the checksum
+  // unit with three slots) can take a packet. Then the packet taken two cycles
+  // earlier is sure to have left slot 0's register when this one's template is
+  // merged, however the output stream stalls.
+  logic        capture_busy;
+  logic        fetch_valid;
+  logic [63:0] fetch_meta;
+
+  assign capture_busy = stage_full[1] | stage_full[3];
+
+  action_fetch u_fetch (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .phase_a      (phase_a),
+    .send_enable  (send_enable),
+    .capture_busy (capture_busy),
+    .head_valid   (head_valid),
+    .head_slot    (head_slot),
+    .head_ptr     (head_ptr),
+    .head_meta    (head_meta),
+    .head_take    (head_take),
+    .hb_rd_en     (hb_rd_en),
+    .hb_rd_slot   (hb_rd_slot),
+    .as_ce        (as_ce),
+    .as_we        (as_we),
+    .as_addr      (as_addr),
+    .as_wdata     (as_wdata),
+    .commit_req   (commit_req),
+    .commit_addr  (commit_addr),
+    .commit_data  (commit_data),
+    .commit_ack   (commit_ack),
+    .fetch_valid  (fetch_valid),
+    .fetch_meta   (fetch_meta),
+    .scan_en      (scan_en)
+  );
+
+  // PUSH AND POP
+  encap_shifter #(
+    .REWRITE_SLOTS (REWRITE_SLOTS)
+  ) u_shifter (
+    .clk           (clk),
+    .rst_n         (rst_n),
+    .fetch_valid   (fetch_valid),
+    .fetch_window  (hb_rd_data),
+    .action_word   (as_rdata),
+    .fetch_meta    (fetch_meta),
+    .out_valid     (link_valid[0]),
+    .out_window    (link_window[0]),
+    .out_ops       (link_ops[0]),
+    .out_len_delta (link_len_delta[0]),
+    .out_length    (link_length[0]),
+    .out_meta      (link_meta[0]),
+    .scan_en       (scan_en)
+  );
+
+  assign link_partial[0] = '0;
+  assign link_pair[0] = '0;
+  assign link_sel_last[0] = '0;
+  assign link_sel_prior[0] = '0;
+  assign link_sel_older[0] = '0;
+  assign link_acc_a[0] = '0;
+  assign link_acc_b[0] = '0;
+  assign link_target_a[0] = '0;
+  assign link_target_b[0] = '0;
+
+  // The capture stage cannot hold its packet.
+  always_ff @(posedge clk) begin
+    if (rst_n && link_valid[0]) begin
+      assert (!stage_full[0]);
+    end
+  end
+
+  // REWRITE SLOTS
+  for (genvar k = 0; k < REWRITE_SLOTS; k++) begin : g_slot
+    rewrite_slot #(
+      .SLOT          (k),
+      .REWRITE_SLOTS (REWRITE_SLOTS)
+    ) u_slot (
+      .clk           (clk),
+      .rst_n         (rst_n),
+      .in_valid      (link_valid[k]),
+      .in_window     (link_window[k]),
+      .in_partial    (link_partial[k]),
+      .in_pair       (link_pair[k]),
+      .in_sel_last   (link_sel_last[k]),
+      .in_sel_prior  (link_sel_prior[k]),
+      .in_sel_older  (link_sel_older[k]),
+      .in_acc_a      (link_acc_a[k]),
+      .in_acc_b      (link_acc_b[k]),
+      .in_target_a   (link_target_a[k]),
+      .in_target_b   (link_target_b[k]),
+      .in_ops        (link_ops[k]),
+      .in_len_delta  (link_len_delta[k]),
+      .in_length     (link_length[k]),
+      .in_meta       (link_meta[k]),
+      .next_valid    (stage_full[k+1]),
+      .out_valid     (stage_full[k]),
+      .out_window    (link_window[k+1]),
+      .out_partial   (link_partial[k+1]),
+      .out_pair      (link_pair[k+1]),
+      .out_sel_last  (link_sel_last[k+1]),
+      .out_sel_prior (link_sel_prior[k+1]),
+      .out_sel_older (link_sel_older[k+1]),
+      .out_acc_a     (link_acc_a[k+1]),
+      .out_acc_b     (link_acc_b[k+1]),
+      .out_target_a  (link_target_a[k+1]),
+      .out_target_b  (link_target_b[k+1]),
+      .out_ops       (link_ops[k+1]),
+      .out_len_delta (link_len_delta[k+1]),
+      .out_length    (link_length[k+1]),
+      .out_meta      (link_meta[k+1]),
+      .scan_en       (scan_en)
+    );
+
+    assign link_valid[k+1] = stage_full[k];
+  end
+
+  // CHECKSUM FOLD
+  logic          buffer_valid;
+  logic          csum_valid;
+  logic [1023:0] csum_window;
+  logic [31:0]   csum_pair_a;
+  logic [31:0]   csum_pair_b;
+  logic [7:0]    csum_target_a;
+  logic [7:0]    csum_target_b;
+  logic [71:0]   csum_user;
+
+  csum_update u_csum (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .in_valid     (link_valid[REWRITE_SLOTS]),
+    .in_window    (link_window[REWRITE_SLOTS]),
+    .in_partial   (link_partial[REWRITE_SLOTS]),
+    .in_pair      (link_pair[REWRITE_SLOTS]),
+    .in_sel_last  (link_sel_last[REWRITE_SLOTS]),
+    .in_sel_prior (link_sel_prior[REWRITE_SLOTS]),
+    .in_sel_older (link_sel_older[REWRITE_SLOTS]),
+    .in_acc_a     (link_acc_a[REWRITE_SLOTS]),
+    .in_acc_b     (link_acc_b[REWRITE_SLOTS]),
+    .in_target_a  (link_target_a[REWRITE_SLOTS]),
+    .in_target_b  (link_target_b[REWRITE_SLOTS]),
+    .in_length    (link_length[REWRITE_SLOTS]),
+    .in_meta      (link_meta[REWRITE_SLOTS]),
+    .next_valid   (buffer_valid),
+    .busy         (stage_full[REWRITE_SLOTS]),
+    .out_valid    (csum_valid),
+    .out_window   (csum_window),
+    .out_pair_a   (csum_pair_a),
+    .out_pair_b   (csum_pair_b),
+    .out_target_a (csum_target_a),
+    .out_target_b (csum_target_b),
+    .out_user     (csum_user),
+    .scan_en      (scan_en)
+  );
+
+  // SEND
+  hdr_tx u_tx (
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .in_valid       (csum_valid),
+    .in_window      (csum_window),
+    .in_pair_a      (csum_pair_a),
+    .in_pair_b      (csum_pair_b),
+    .in_target_a    (csum_target_a),
+    .in_target_b    (csum_target_b),
+    .in_user        (csum_user),
+    .buffer_valid   (buffer_valid),
+    .hdr_out_tvalid (hdr_out_tvalid),
+    .hdr_out_tready (hdr_out_tready),
+    .hdr_out_tdata  (hdr_out_tdata),
+    .hdr_out_tuser  (hdr_out_tuser),
+    .hdr_out_tlast  (hdr_out_tlast),
+    .ev_pkt_out     (ev_pkt_out),
+    .scan_en        (scan_en)
+  );
 
 endmodule
