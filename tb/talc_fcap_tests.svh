@@ -1,0 +1,1277 @@
+  // TEST HELPERS
+  longint first_beat_cycle [int];
+
+  always @(posedge clk)
+    if (checks_on && hdr_in_tvalid && hdr_in_tready === 1'b1 && !hdr_in_tlast)
+      first_beat_cycle[in_current.flow] = cycle;
+
+  task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string when);
+    logic [31:0] status;
+    read_status(status);
+    if ((status & mask) !== value)
+      fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", when, status, value, mask));
+  endtask
+
+  // The header-in and fill ports stay closed for a while.
+  task automatic expect_refused(input int count, input string when);
+    for (int i = 0; i < count; i++) begin
+      @(posedge clk);
+      if (hdr_in_tready !== 1'b0 || fill_ready !== 1'b0) begin
+        fail($sformatf("%s: hdr_in_tready %b fill_ready %b", when, hdr_in_tready, fill_ready));
+        return;
+      end
+    end
+  endtask
+
+  task automatic wait_request(input int f, input int limit);
+    int waited;
+    waited = 0;
+    while (!request_cycle.exists(f) && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+    if (!request_cycle.exists(f))
+      fail($sformatf("no miss request for flow %0d within %0d cycles", f, limit));
+  endtask
+
+  task automatic wait_requests_total(input longint count, input int limit);
+    int waited;
+    waited = 0;
+    while (requests_seen < count && waited < limit) begin
+      @(posedge clk);
+      waited++;
+    end
+  endtask
+
+  task automatic expect_requests(input int f, input int count, input string when);
+    if (model.flows[f].requests != count)
+      fail($sformatf("%s: flow %0d sent %0d miss requests, expected %0d", when, f, model.flows[f].requests, count));
+  endtask
+
+  // Release the held fill with the oldest request, one at a time.
+  task automatic release_held_in_order(input int limit);
+    int waited;
+    waited = 0;
+    while ((model.pending() > 0 || held_answers() > 0) && waited < limit) begin
+      int pick;
+      pick = -1;
+      foreach (answer_queue[i])
+        if (answer_queue[i].due == NEVER && pick < 0)
+          pick = i;
+      if (pick >= 0)
+        answer_queue[pick].due = cycle + 2;
+      repeat (12) @(posedge clk);
+      waited += 12;
+    end
+  endtask
+
+  function automatic int other_set(input int avoid);
+    return (avoid + 1 + stim.random_range(RNG_TEST, 0, 254)) % 256;
+  endfunction
+
+  // A set that no flow of the test uses yet
+  function automatic int unused_set();
+    int set;
+    bit taken;
+    for (int attempt = 0; attempt < 1000; attempt++) begin
+      set = stim.random_range(RNG_TEST, 0, 255);
+      taken = 1'b0;
+      foreach (model.flows[i])
+        if (model.flow_set(i) == set)
+          taken = 1'b1;
+      if (!taken)
+        return set;
+    end
+    return set;
+  endfunction
+
+  // WORKLOAD
+  // Back-to-back minimum packets, all hits on four-slot tunnel-push records,
+  // with one new flow in sixteen so that fills keep arriving.
+  task automatic test_workload();
+    int hot [$];
+    int pointers [4] = '{8'h10, 8'h20, 8'h30, 8'h40};
+    int cold_count [256];
+    int measured;
+    int window_start;
+    int window_end;
+    real mpps;
+    word_t word0;
+    word_t word1;
+    int outer;
+    int inner;
+
+    foreach (cold_count[i])
+      cold_count[i] = 0;
+    bring_up();
+    for (int r = 0; r < 4; r++) begin
+      stim.vxlan_push_record(r % 2, word0, word1, outer, inner);
+      load_record(pointers[r], word0, word1, outer, inner, 14);
+    end
+    enable_ports();
+    for (int i = 0; i < 64; i++)
+      hot.push_back(stim.new_flow(4 * i, pointers[i % 4], 0));
+    answer_delay_min = 8;
+    answer_delay_max = 24;
+
+    // Warm-up
+    foreach (hot[i])
+      send_packet_at(hot[i], 64, 42, 64, 0, 0);
+    wait_idle(5000, "workload warm-up");
+    check_counters("workload warm-up", 1'b1);
+
+    // Steady load
+    measured = 3000;
+    record_out_times = 1'b1;
+    for (int n = 0; n < measured; n++) begin
+      int f;
+      while (in_queue.size() > 8)
+        @(posedge clk);
+      if (n % 16 == 15) begin
+        int set;
+        set = 4 * stim.random_range(RNG_TEST, 0, 63) + stim.random_range(RNG_TEST, 1, 3);
+        while (cold_count[set] >= 2)
+          set = 4 * stim.random_range(RNG_TEST, 0, 63) + stim.random_range(RNG_TEST, 1, 3);
+        cold_count[set]++;
+        f = stim.new_flow(set, pointers[stim.random_range(RNG_TEST, 0, 3)], 0);
+      end else begin
+        f = hot[stim.random_range(RNG_TEST, 0, 63)];
+      end
+      send_packet_at(f, 64, 42, stim.random_range(RNG_DATA, 2, 255), 0, 0);
+    end
+    wait_idle(10000, "workload");
+    record_out_times = 1'b0;
+
+    window_start = 500;
+    window_end = measured - 500;
+    if (out_times.size() < measured) begin
+      fail($sformatf("workload: %0d packets left, %0d sent", out_times.size(), measured));
+    end else begin
+      mpps = real'(window_end - window_start) * 1000.0 / (out_times[window_end] - out_times[window_start]);
+      $display("FIGURE mpps %0.1f", mpps);
+    end
+    foreach (hot[i])
+      if (model.flows[hot[i]].requests != 1)
+        fail($sformatf("workload: hot flow %0d sent %0d miss requests", hot[i], model.flows[hot[i]].requests));
+    check_counters("workload", 1'b1);
+  endtask
+
+  // LATENCY
+  task automatic test_latency();
+    int flows_list [$];
+    longint worst;
+    longint seen [2];
+    word_t word0;
+    word_t word1;
+    int outer;
+    int inner;
+
+    bring_up();
+    stim.vxlan_push_record(1, word0, word1, outer, inner);
+    load_record(8'h10, word0, word1, outer, inner, 14);
+    enable_ports();
+    for (int i = 0; i < 4; i++)
+      flows_list.push_back(stim.new_flow(-1, 8'h10, 0));
+    foreach (flows_list[i])
+      send_packet(flows_list[i], 0);
+    wait_idle(2000, "latency warm-up");
+
+    worst = 0;
+    seen[0] = 0;
+    seen[1] = 0;
+    for (int i = 0; i < 16; i++) begin
+      longint start;
+      start = cycle + 4;
+      if (start % 2 != longint'(i % 2))
+        start++;
+      send_packet_at(flows_list[i % 4], 64, 42, 64, 0, start);
+      wait_idle(500, "latency");
+      seen[i % 2] = model.latency_last;
+      if (model.latency_last > worst)
+        worst = model.latency_last;
+    end
+    foreach (flows_list[i])
+      expect_requests(flows_list[i], 1, "latency");
+    $display("hit latency %0d and %0d cycles in the two arrival phases", seen[0], seen[1]);
+    $display("FIGURE hit_latency_cycles %0d", worst);
+    check_counters("latency", 1'b1);
+  endtask
+
+  // BACKPRESSURE
+  // Random ready on every port, random gaps, evictions, and fills at full
+  // rate after a held batch.
+  task automatic test_backpressure();
+    int flows_list [$];
+    int pointers [$];
+    int sets [20];
+    word_t word0;
+    word_t word1;
+    int outer;
+    int inner;
+
+    bring_up();
+    out_ready_percent = 30 + 10 * (seed % 5);
+    miss_ready_percent = 50;
+    axil_ready_percent = 60;
+    axil_w_delay_max = 3;
+    in_beat_gap_max = 2;
+    answer_delay_min = 0;
+    answer_delay_max = 40;
+
+    for (int r = 0; r < 8; r++) begin
+      int ptr;
+      ptr = 8'h50 + 2 * r;
+      if (r < 2) begin
+        stim.vxlan_push_record(r, word0, word1, outer, inner);
+        load_record(ptr, word0, word1, outer, inner, 14);
+      end else begin
+        stim.random_record(42, word0, word1);
+        load_record(ptr, word0, word1, -1, -1, 0);
+      end
+      pointers.push_back(ptr);
+    end
+    enable_ports();
+    foreach (sets[i])
+      sets[i] = stim.random_range(RNG_TEST, 0, 255);
+    for (int i = 0; i < 48; i++)
+      flows_list.push_back(stim.new_flow(sets[stim.random_range(RNG_TEST, 0, 19)], pointers[stim.random_range(RNG_TEST, 0, 7)], 0));
+
+    fork
+      background_reads(80);
+    join_none
+
+    background_traffic(flows_list, 600, 3);
+
+    // Held batch, then fills back to back
+    answers_held = 1'b1;
+    for (int i = 0; i < 12; i++)
+      send_packet(stim.new_flow(-1, pointers[stim.random_range(RNG_TEST, 0, 7)], 0), 0);
+    wait_input_drained(3000);
+    repeat (100) @(posedge clk);
+    release_all_answers(cycle + 2);
+    answers_held = 1'b0;
+
+    background_traffic(flows_list, 600, 2);
+    wait_idle(20000, "backpressure");
+    background_stop = 1'b1;
+    while (!axil_idle())
+      @(posedge clk);
+    axil_ready_percent = 100;
+    check_counters("backpressure", 1'b1);
+  endtask
+
+  // RESETS
+  // Each reset alone in mid-traffic, at each beat phase of each port.
+  function automatic bit reset_point_reached(input int point);
+    case (point)
+      0: return hdr_in_tvalid && !hdr_in_tlast && hdr_in_tready === 1'b1;
+      1: return hdr_in_tvalid && hdr_in_tlast && hdr_in_tready === 1'b1;
+      2: return rx_held && !hdr_in_tvalid;
+      3: return hdr_out_tvalid === 1'b1 && hdr_out_tlast === 1'b0 && hdr_out_tready;
+      4: return hdr_out_tvalid === 1'b1 && hdr_out_tlast === 1'b0 && !hdr_out_tready;
+      5: return hdr_out_tvalid === 1'b1 && hdr_out_tlast === 1'b1;
+      6: return miss_req_valid === 1'b1 && !miss_req_ready;
+      7: return miss_req_valid === 1'b1 && miss_req_ready;
+      8: return fill_valid && fill_ready === 1'b1;
+      9: return hdr_in_tvalid && hdr_in_tready === 1'b0;
+      default: return 1'b1;
+    endcase
+  endfunction
+
+  task automatic wait_reset_point(input int point, input int limit);
+    for (int i = 0; i < limit; i++) begin
+      @(negedge clk);
+      if (reset_point_reached(point))
+        return;
+    end
+    fail($sformatf("reset point %0d never reached", point));
+  endtask
+
+  task automatic recover_after_main_reset();
+    logic [31:0] status;
+    logic [1:0] resp;
+    axil_read(REG_STATUS, status, resp);
+    if (resp === RESP_OKAY && status[2:0] !== 3'b100)
+      fail($sformatf("STATUS %08h in the first cycle after rst_n", status));
+    repeat (stim.random_range(RNG_TEST, 0, 6)) @(posedge clk);
+    enable_ports();
+  endtask
+
+  task automatic test_resets();
+    int flows_list [$];
+    word_t word0;
+    word_t word1;
+    int outer;
+    int inner;
+    logic [31:0] data;
+    logic [1:0] resp;
+
+    bring_up();
+    stim.vxlan_push_record(0, word0, word1, outer, inner);
+    load_record(8'h10, word0, word1, outer, inner, 14);
+    load_marker(8'h20, 2);
+    stim.random_record(42, word0, word1);
+    load_record(8'h30, word0, word1, -1, -1, 0);
+    enable_ports();
+    for (int i = 0; i < 16; i++)
+      flows_list.push_back(stim.new_flow(-1, 8'h10 + 8'h10 * (i % 3), 0));
+    // Flows without install keep misses and fills going.
+    for (int i = 0; i < 4; i++)
+      model.flows[flows_list[i]].install = 1'b0;
+    out_ready_percent = 70;
+    miss_ready_percent = 60;
+    in_beat_gap_max = 1;
+    answer_delay_min = 2;
+    answer_delay_max = 30;
+
+    fork
+      background_traffic(flows_list, 1000000, 2);
+    join_none
+
+    // Main reset at each beat phase of header-in, header-out, miss and fill
+    for (int point = 0; point <= 10; point++) begin
+      for (int variant = 0; variant < 2; variant++) begin
+        repeat (150) @(posedge clk);
+        if (point == 10) begin
+          // An AXI4-Lite access to the main domain in flight
+          fork
+            if (variant == 0)
+              axil_write(REG_LEASE, 32'h0, resp);
+            else
+              axil_read(REG_CNT_PKT_OUT, data, resp);
+          join_none
+          repeat (3) @(posedge clk);
+        end else begin
+          wait_reset_point(point, 3000);
+        end
+        pulse_main_reset(variant == 0 ? 2 : 6);
+        recover_after_main_reset();
+      end
+    end
+
+    // The epoch and the lease live in the main domain and survive lite_rst_n.
+    csr_write(REG_CTRL, 32'h4);
+    csr_write(REG_CTRL, 32'h4);
+    csr_write(REG_LEASE, 32'h1);
+
+    // AXI4-Lite reset with the address taken, the data pending, a response
+    // pending, and a commit handed to the main domain.
+    for (int variant = 0; variant < 4; variant++) begin
+      repeat (100) @(posedge clk);
+      case (variant)
+        0: begin
+          axil_w_delay_fixed = 6;
+          fork
+            axil_write(REG_STAGE0, 32'h1234_5678, resp);
+          join_none
+          @(posedge clk_lite);
+          while (s_axil_awvalid)
+            @(posedge clk_lite);
+        end
+        1: begin
+          // The same value again, since the write takes effect though its
+          // response is lost.
+          axil_ready_percent = 0;
+          fork
+            axil_write(REG_LEASE, 32'h1, resp);
+          join_none
+          while (s_axil_bvalid !== 1'b1)
+            @(posedge clk_lite);
+        end
+        2: begin
+          axil_ready_percent = 0;
+          fork
+            axil_read(REG_ID, data, resp);
+          join_none
+          while (s_axil_rvalid !== 1'b1)
+            @(posedge clk_lite);
+        end
+        3: begin
+          word_t marker;
+          int f;
+          marker = stim.marker_record(7);
+          stage_word(marker);
+          axil_ready_percent = 0;
+          fork
+            axil_write(REG_COMMIT, 32'h40, resp);
+          join_none
+          while (s_axil_bvalid !== 1'b1)
+            @(posedge clk_lite);
+          repeat (4) @(posedge clk_lite);
+          // The commit completes in the main domain.
+          model.action[8'h40] = marker;
+          model.action_known[8'h40] = 1'b1;
+        end
+        default: ;
+      endcase
+      pulse_lite_reset(variant + 2);
+      axil_w_delay_fixed = -1;
+      axil_ready_percent = 100;
+      while (!axil_idle())
+        @(posedge clk_lite);
+      // An access in the first cycle after the reset
+      axil_read(REG_ID, data, resp);
+      if (resp !== RESP_OKAY || data !== ID_VALUE)
+        fail($sformatf("ID read %08h %02b in the first cycle after lite_rst_n", data, resp));
+      csr_read(REG_STAGE0 + 16'h3C, data);
+      csr_read(REG_EPOCH, data);
+      csr_read(REG_LEASE, data);
+      if (variant == 3) begin
+        stage_word(stim.random_bytes_word(56));
+        csr_write(REG_COMMIT, 32'h41);
+        model.outer_ipv4[8'h40] = -1;
+        model.inner_ipv4[8'h40] = -1;
+        flows_list.push_back(stim.new_flow(-1, 8'h40, 0));
+        flows_list.push_back(stim.new_flow(-1, 8'h40, 0));
+      end
+    end
+
+    // TAP reset in mid-shift, then an IDCODE read at once
+    for (int variant = 0; variant < 3; variant++) begin
+      logic [63:0] value;
+      logic [3:0] captured;
+      repeat (100) @(posedge clk);
+      tap_abort = 1'b0;
+      fork
+        begin
+          if (variant == 0)
+            tap_dr(64'hFFFF_FFFF, 32, value);
+          else if (variant == 1)
+            tap_ir(4'hF, captured);
+          else
+            tap_idle(20);
+        end
+        begin
+          #(20.0 * (5 + variant) + 3.1);
+          tap_abort = 1'b1;
+          trst_n = 1'b0;
+          tms = 1'b1;
+          #(27.0);
+          trst_n = 1'b1;
+        end
+      join
+      tap_abort = 1'b0;
+      tap_instruction = 4'h1;
+      tap_update_cycle = cycle;
+      tap_idle(1);
+      check_idcode($sformatf("in the first cycles after trst_n (case %0d)", variant));
+    end
+
+    background_stop = 1'b1;
+    wait_idle(20000, "resets");
+    check_counters("resets", 1'b1);
+  endtask
+
+  // MISSES
+  // A full miss table after reset, collisions on the set index and on the
+  // whole CRC, and a new key that collides while every entry is sent.
+  task automatic test_misses();
+    int group [$];
+    int all [$];
+    int full [$];
+    key_t pattern;
+    int x;
+    int y;
+    int z;
+    int base;
+
+    pattern = crc_null_pattern();
+    bring_up();
+    for (int r = 0; r < 8; r++)
+      load_marker(2 * r, r + 1);
+    enable_ports();
+
+    // Six keys on one set, two pairs with equal CRC-32, and distinct sets
+    for (int i = 0; i < 6; i++)
+      group.push_back(stim.new_flow(8'h5A, 2 * (i % 8), 0));
+    all = group;
+    for (int pair = 0; pair < 2; pair++) begin
+      int f;
+      f = stim.new_flow(unused_set(), 2 * pair, 0);
+      all.push_back(f);
+      all.push_back(stim.add_flow(model.flows[f].key ^ pattern, 2 * pair + 2, 0));
+      if (model.flows[all[all.size() - 1]].hash != model.flows[f].hash)
+        fail("the constructed keys do not share a CRC-32");
+    end
+    for (int i = 0; i < 12; i++)
+      all.push_back(stim.new_flow(unused_set(), 2 * (i % 8), 0));
+
+    answers_held = 1'b1;
+    foreach (all[i])
+      send_packet(all[i], 0);
+    wait_requests_total(16, 3000);
+    repeat (300) @(posedge clk);
+    if (requests_seen != 16)
+      fail($sformatf("%0d miss requests with 22 new flows and no fill, expected 16", requests_seen));
+    release_held_in_order(20000);
+    answers_held = 1'b0;
+    wait_idle(5000, "22 new flows");
+    if (requests_seen != 22)
+      fail($sformatf("%0d miss requests for 22 new flows", requests_seen));
+
+    // The same flows again: two ways per set hold, the collisions resolve
+    model.clear_request_counts();
+    foreach (all[i])
+      send_packet(all[i], 0);
+    wait_idle(5000, "22 flows again");
+    for (int i = 6; i < all.size(); i++)
+      expect_requests(all[i], 0, "second pass");
+
+    // Every entry sent, then a key with the same CRC-32 as a pending one,
+    // a merge and a set collision
+    answers_held = 1'b1;
+    base = int'(requests_seen);
+    for (int i = 0; i < 16; i++)
+      full.push_back(stim.new_flow(unused_set(), 2 * (i % 8), 0));
+    foreach (full[i])
+      send_packet(full[i], 0);
+    wait_requests_total(base + 16, 3000);
+    x = stim.add_flow(model.flows[full[0]].key ^ pattern, 2 * ((full[0] + 3) % 8), 0);
+    y = full[1];
+    z = stim.new_flow(int'(model.flows[full[2]].hash[7:0]), 2 * ((full[2] + 5) % 8), 0);
+    send_packet(x, 0);
+    send_packet(y, 0);
+    send_packet(z, 0);
+    repeat (300) @(posedge clk);
+    if (requests_seen != longint'(base + 16))
+      fail($sformatf("%0d miss requests with the table full, expected %0d", requests_seen, base + 16));
+    release_held_in_order(20000);
+    answers_held = 1'b0;
+    wait_idle(5000, "full table with collisions");
+    expect_requests(x, 1, "same CRC-32 as a pending key");
+    expect_requests(z, 1, "same set as a pending key");
+    expect_requests(y, 1, "merged with a pending key");
+    check_counters("misses", 1'b1);
+  endtask
+
+  // FILLS
+  task automatic test_fills();
+    bit covered_even [int];
+    bit covered_odd [int];
+    int pointers [8];
+    key_t pattern;
+
+    pattern = crc_null_pattern();
+    bring_up();
+    for (int r = 0; r < 8; r++) begin
+      pointers[r] = 8'h80 + 2 * r;
+      load_marker(pointers[r], 16 + r);
+    end
+    enable_ports();
+    answer_delay_min = 2;
+    answer_delay_max = 10;
+
+    // A fill at each cycle offset from the second packet of a pending flow
+    for (int parity = 0; parity < 2; parity++) begin
+      for (int offset = -6; offset <= 12; offset++) begin
+        int f;
+        int spare;
+        longint start;
+        longint actual;
+        f = stim.new_flow(-1, pointers[(offset + 6) % 8], 0);
+        answers_held = 1'b1;
+        send_packet(f, 0);
+        wait_request(f, 300);
+        repeat (8) @(posedge clk);
+        start = cycle + 8;
+        if (start % 2 != longint'(parity))
+          start++;
+        send_packet_at(f, 64, 42, 64, 0, start);
+        void'(release_answer(f, start + offset));
+        // New flows take the freed entry at once.
+        for (int i = 0; i < 2; i++) begin
+          spare = stim.new_flow(-1, pointers[(offset + 9 + i) % 8], 0);
+          send_packet(spare, 0);
+        end
+        repeat (40) @(posedge clk);
+        answers_held = 1'b0;
+        release_all_answers(cycle + 1);
+        wait_idle(3000, "fill offset");
+        actual = fill_accept_cycle[f] - first_beat_cycle[f];
+        if (parity == 0)
+          covered_even[int'(actual)] = 1'b1;
+        else
+          covered_odd[int'(actual)] = 1'b1;
+        expect_requests(f, 1, $sformatf("fill at offset %0d", actual));
+      end
+    end
+    for (int parity = 0; parity < 2; parity++)
+      for (int offset = -4; offset <= 10; offset++)
+        if (parity == 0 ? !covered_even.exists(offset) : !covered_odd.exists(offset))
+          fail($sformatf("no fill landed %0d cycles after a first beat in arrival phase %0d", offset, parity));
+
+    // Two fills back to back: same set, different sets, equal CRC-32
+    for (int variant = 0; variant < 3; variant++) begin
+      int a;
+      int b;
+      a = stim.new_flow(-1, pointers[variant], 0);
+      if (variant == 0)
+        b = stim.new_flow(int'(model.flows[a].hash[7:0]), pointers[variant + 3], 0);
+      else if (variant == 1)
+        b = stim.new_flow(other_set(int'(model.flows[a].hash[7:0])), pointers[variant + 3], 0);
+      else
+        b = stim.add_flow(model.flows[a].key ^ pattern, pointers[variant + 3], 0);
+      answers_held = 1'b1;
+      send_packet(a, 0);
+      send_packet(b, 0);
+      wait_request(a, 300);
+      wait_request(b, 300);
+      answers_held = 1'b0;
+      void'(release_answer(a, cycle + 4));
+      void'(release_answer(b, cycle + 4));
+      wait_idle(2000, "two fills back to back");
+      if (fill_accept_cycle[b] - fill_accept_cycle[a] != 1 && fill_accept_cycle[a] - fill_accept_cycle[b] != 1)
+        $display("two fills accepted at cycles %0d and %0d", fill_accept_cycle[a], fill_accept_cycle[b]);
+      send_packet(a, 0);
+      send_packet(b, 0);
+      send_packet(b, 0);
+      send_packet(a, 0);
+      wait_idle(2000, "after two fills");
+      expect_requests(a, 1, "installed by the first of two fills");
+      expect_requests(b, 1, "installed by the second of two fills");
+    end
+
+    // A fill without install resolves its packets and leaves the flow out
+    begin
+      int f;
+      f = stim.new_flow(-1, pointers[5], 0);
+      model.flows[f].install = 1'b0;
+      send_packet(f, 0);
+      wait_idle(2000, "fill without install");
+      send_packet(f, 0);
+      wait_idle(2000, "fill without install");
+      expect_requests(f, 2, "no install");
+    end
+
+    // A fill whose key differs from its entry's is dropped and counted
+    begin
+      int f;
+      answer_t bogus;
+      f = stim.new_flow(-1, pointers[6], 0);
+      answers_held = 1'b1;
+      send_packet(f, 0);
+      wait_request(f, 300);
+      foreach (answer_queue[i])
+        if (answer_queue[i].flow == f)
+          bogus = answer_queue[i];
+      bogus.key[0] = ~bogus.key[0];
+      bogus.flow = -1;
+      bogus.ptr = pointers[7];
+      bogus.due = cycle + 2;
+      answer_queue.push_back(bogus);
+      repeat (60) @(posedge clk);
+      if (model.pending() != 1)
+        fail("the packet of a flow whose fill was dropped did not wait");
+      answers_held = 1'b0;
+      release_all_answers(cycle + 1);
+      wait_idle(2000, "dropped fill");
+    end
+    check_counters("fills", 1'b1);
+  endtask
+
+  // CONTROL
+  // Commits during traffic, a drain before reuse, a flush during lookups,
+  // and the lease against the epoch.
+  task automatic poll_drain(input int limit);
+    logic [31:0] status;
+    int waited;
+    waited = 0;
+    while (waited < limit) begin
+      read_status(status);
+      if (status[2])
+        return;
+      repeat (20) @(posedge clk);
+      waited += 20;
+    end
+    fail("drain never done");
+  endtask
+
+  task automatic test_control();
+    int a_flows [$];
+    int b_flows [$];
+    int mixed [$];
+    int g_flows [$];
+    int g [5];
+    int expired_before;
+    int expired_after;
+    word_t word0;
+    word_t word1;
+    int outer;
+    int inner;
+
+    bring_up();
+    load_marker(8'h60, 1);
+    load_marker(8'h70, 3);
+    stim.vxlan_push_record(1, word0, word1, outer, inner);
+    load_record(8'h78, word0, word1, outer, inner, 14);
+    enable_ports();
+    for (int i = 0; i < 8; i++)
+      a_flows.push_back(stim.new_flow(-1, 8'h60, 0));
+    for (int i = 0; i < 4; i++)
+      b_flows.push_back(stim.new_flow(-1, i % 2 == 0 ? 8'h70 : 8'h78, 0));
+    foreach (a_flows[i])
+      send_packet(a_flows[i], 0);
+    foreach (b_flows[i])
+      send_packet(b_flows[i], 0);
+    wait_idle(3000, "control warm-up");
+
+    // Replace the action of the A flows during traffic
+    background_stop = 1'b0;
+    mixed = a_flows;
+    foreach (b_flows[i])
+      mixed.push_back(b_flows[i]);
+    fork
+      background_traffic(mixed, 1000000, 1);
+    join_none
+    repeat (200) @(posedge clk);
+    load_marker(8'h68, 2);
+    foreach (a_flows[i])
+      model.remap_flow(a_flows[i], 8'h68);
+    csr_write(REG_CTRL, 32'h8);
+    poll_drain(5000);
+    csr_write(REG_CTRL, 32'h2);
+    foreach (a_flows[i])
+      model.settle_flow(a_flows[i]);
+    csr_write(REG_CTRL, 32'h8);
+    poll_drain(5000);
+    // No packet can reach the old record now, so it is reused at once.
+    load_marker(8'h60, 9);
+    repeat (500) @(posedge clk);
+    background_stop = 1'b1;
+    wait_idle(5000, "record replaced");
+
+    // Flush during lookups: every flow misses once afterwards
+    model.clear_request_counts();
+    background_stop = 1'b0;
+    fork
+      background_traffic(b_flows, 300, 0);
+    join_none
+    repeat (100) @(posedge clk);
+    csr_write(REG_CTRL, 32'h2);
+    wait_input_drained(5000);
+    background_stop = 1'b1;
+    wait_idle(5000, "flush during lookups");
+    foreach (b_flows[i])
+      expect_requests(b_flows[i], 1, "after a flush");
+
+    // Lease against the age of each entry
+    for (int i = 0; i < 4; i++)
+      g[i] = stim.new_flow(-1, 8'h70, 0);
+    for (int i = 0; i < 4; i++)
+      send_packet(g[i], 0);
+    wait_idle(2000, "installed at epoch 0");
+    csr_write(REG_CTRL, 32'h4);
+    csr_write(REG_CTRL, 32'h4);
+    begin
+      logic [31:0] value;
+      csr_read(REG_EPOCH, value);
+    end
+    g[4] = stim.new_flow(-1, 8'h70, 0);
+    send_packet(g[4], 0);
+    wait_idle(2000, "installed at epoch 2");
+    model.clear_request_counts();
+    read_counter(REG_CNT_EXPIRED, expired_before);
+    model.remap_flow(g[0], 8'h68);
+    csr_write(REG_LEASE, 32'h1);
+    model.settle_flow(g[0]);
+    begin
+      logic [31:0] value;
+      csr_read(REG_LEASE, value);
+    end
+    for (int i = 0; i < 5; i++) begin
+      send_packet(g[i], 0);
+      wait_idle(2000, "lease");
+    end
+    for (int i = 0; i < 4; i++)
+      expect_requests(g[i], 1, "older than the lease");
+    expect_requests(g[4], 0, "within the lease");
+    read_counter(REG_CNT_EXPIRED, expired_after);
+    if (expired_after - expired_before != 4)
+      fail($sformatf("CNT_EXPIRED rose by %0d, expected 4", expired_after - expired_before));
+    for (int i = 0; i < 5; i++)
+      send_packet(g[i], 0);
+    wait_idle(2000, "renewed");
+    for (int i = 0; i < 4; i++)
+      expect_requests(g[i], 1, "renewed");
+
+    // Lease raised during traffic
+    csr_write(REG_CTRL, 32'h4);
+    background_stop = 1'b0;
+    foreach (g[i])
+      g_flows.push_back(g[i]);
+    fork
+      background_traffic(g_flows, 200, 1);
+    join_none
+    repeat (80) @(posedge clk);
+    csr_write(REG_LEASE, 32'h3);
+    wait_input_drained(5000);
+    background_stop = 1'b1;
+    wait_idle(5000, "lease during traffic");
+    check_counters("control", 1'b1);
+  endtask
+
+  // EPOCH
+  // Pipelined CTRL writes, each advancing the epoch.
+  task automatic advance_epoch(input int count);
+    int addresses;
+    int data;
+    int responses;
+    addresses = 0;
+    data = 0;
+    responses = 0;
+    axil_held = 1'b1;
+    while (!axil_idle())
+      @(posedge clk_lite);
+    #(DRIVE_DELAY);
+    s_axil_awaddr = REG_CTRL;
+    s_axil_wdata = 32'h4;
+    s_axil_wstrb = 4'hF;
+    s_axil_awvalid = 1'b1;
+    s_axil_wvalid = 1'b1;
+    s_axil_bready = 1'b1;
+    while (responses < count) begin
+      bit address_taken;
+      bit data_taken;
+      @(posedge clk_lite);
+      address_taken = s_axil_awvalid && s_axil_awready === 1'b1;
+      data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        responses++;
+        if (s_axil_bresp !== RESP_OKAY)
+          fail($sformatf("EPOCH_ADVANCE answered %02b", s_axil_bresp));
+        model.epoch = (model.epoch + 1) % 65536;
+        if (model.epoch == 0) begin
+          model.lease = 0;
+          model.cache_cleared(cycle - 16);
+        end
+      end
+      #(DRIVE_DELAY);
+      if (address_taken) begin
+        addresses++;
+        if (addresses == count)
+          s_axil_awvalid = 1'b0;
+      end
+      if (data_taken) begin
+        data++;
+        if (data == count)
+          s_axil_wvalid = 1'b0;
+      end
+    end
+    s_axil_awvalid = 1'b0;
+    s_axil_wvalid = 1'b0;
+    s_axil_bready = 1'b0;
+    axil_held = 1'b0;
+  endtask
+
+  task automatic test_epoch();
+    int e [4];
+    logic [31:0] value;
+
+    bring_up();
+    load_marker(8'h10, 1);
+    load_marker(8'h12, 2);
+    enable_ports();
+    for (int i = 0; i < 4; i++)
+      e[i] = stim.new_flow(-1, 8'h10 + 2 * (i % 2), 0);
+    for (int i = 0; i < 4; i++)
+      send_packet(e[i], 0);
+    wait_idle(2000, "installed at epoch 0");
+
+    advance_epoch(65533);
+    csr_read(REG_EPOCH, value);
+
+    // Renew the flows near the wrap, where they must hit
+    model.clear_request_counts();
+    csr_write(REG_LEASE, 32'd65000);
+    for (int i = 0; i < 4; i++)
+      send_packet(e[i], 0);
+    wait_idle(2000, "renewed before the wrap");
+    for (int i = 0; i < 4; i++)
+      expect_requests(e[i], 1, "older than the lease before the wrap");
+    advance_epoch(2);
+    csr_read(REG_EPOCH, value);
+    model.clear_request_counts();
+    for (int i = 0; i < 4; i++)
+      send_packet(e[i], 0);
+    wait_idle(2000, "epoch 65535");
+    for (int i = 0; i < 4; i++)
+      expect_requests(e[i], 0, "at epoch 65535");
+
+    // The wrap clears the valid bits and the lease
+    advance_epoch(1);
+    csr_read(REG_EPOCH, value);
+    csr_read(REG_LEASE, value);
+    for (int i = 0; i < 4; i++)
+      send_packet(e[i], 0);
+    wait_idle(2000, "after the wrap");
+    for (int i = 0; i < 4; i++)
+      expect_requests(e[i], 1, "after the epoch wrap");
+    check_counters("epoch", 1'b1);
+  endtask
+
+  // TAP
+  task automatic reload_and_enable(input int pointers [$], input word_t words [$]);
+    for (int i = 0; i < pointers.size(); i++) begin
+      stage_word(words[i]);
+      csr_write(REG_COMMIT, 32'(pointers[i]));
+    end
+    enable_ports();
+  endtask
+
+  task automatic start_traffic(input int flows_list [$]);
+    background_stop = 1'b0;
+    fork
+      background_traffic(flows_list, 1000000, 3);
+    join_none
+  endtask
+
+  // Firmware brings the block to rest before a test.
+  task automatic stop_traffic(input string when);
+    background_stop = 1'b1;
+    wait_idle(10000, when);
+  endtask
+
+  task automatic test_tap();
+    int flows_list [$];
+    int pointers [$];
+    word_t words [$];
+    logic [3:0] captured;
+    logic [63:0] value;
+    logic [63:0] pattern;
+    longint out_before;
+    word_t word0;
+    word_t word1;
+    int outer;
+    int inner;
+
+    bring_up();
+    stim.vxlan_push_record(1, word0, word1, outer, inner);
+    load_record(8'h10, word0, word1, outer, inner, 14);
+    load_marker(8'h20, 4);
+    for (int p = 8'h10; p <= 8'h21; p++)
+      if (model.action_known[p]) begin
+        pointers.push_back(p);
+        words.push_back(model.action[p]);
+      end
+    enable_ports();
+    for (int i = 0; i < 8; i++)
+      flows_list.push_back(stim.new_flow(-1, i % 2 == 0 ? 8'h10 : 8'h20, 0));
+    start_traffic(flows_list);
+
+    // IDCODE, instruction capture and BYPASS, with traffic running
+    check_idcode("after trst_n");
+    tap_ir(4'h1, captured);
+    if (captured !== 4'b0101)
+      fail($sformatf("instruction register captured %04b", captured));
+    check_idcode("with IDCODE loaded");
+    for (int code = 0; code < 2; code++) begin
+      tap_ir(code == 0 ? 4'hF : 4'h7, captured);
+      pattern = {stim.random32(RNG_TEST), stim.random32(RNG_TEST)};
+      tap_dr(pattern, 40, value);
+      if (value[0] !== 1'b0 || value[39:1] !== pattern[38:0])
+        fail($sformatf("BYPASS shifted %010h for %010h", value[39:0], pattern[39:0]));
+    end
+    tap_ir(4'h4, captured);
+    tap_dr(64'h0, 15, value);
+    if (value[14:0] !== 15'h0)
+      fail($sformatf("MBIST_STATUS %04h before any BIST", value[14:0]));
+    tap_idle(4);
+    stop_traffic("before SCAN_MODE");
+
+    // SCAN_MODE: locked, exit, ENABLE ignored until rst_n
+    tap_instruction_locking(4'h2);
+    repeat (40) @(posedge clk);
+    expect_status(32'hB, 32'hA, "in SCAN_MODE");
+    out_before = model.packets_out_total;
+    send_packet(flows_list[0], 0);
+    expect_refused(200, "in SCAN_MODE");
+    tap_ir(4'hF, captured);
+    repeat (40) @(posedge clk);
+    expect_status(32'hB, 32'h2, "after leaving SCAN_MODE");
+    csr_write(REG_CTRL, 32'h1);
+    expect_refused(100, "ENABLE after SCAN_MODE");
+    expect_status(32'h3, 32'h2, "ENABLE after SCAN_MODE");
+    if (model.packets_out_total != out_before)
+      fail("a packet left while the tested flag was set");
+    pulse_main_reset(4);
+    reload_and_enable(pointers, words);
+    start_traffic(flows_list);
+    repeat (600) @(posedge clk);
+    expect_status(32'hB, 32'h1, "after rst_n and ENABLE");
+    stop_traffic("before MBIST_RUN");
+
+    // MBIST_RUN to the end: done and fourteen passes
+    tap_instruction_locking(4'h3);
+    repeat (40) @(posedge clk);
+    expect_status(32'hB, 32'hA, "during MBIST_RUN");
+    tap_ir(4'h4, captured);
+    value = '0;
+    for (int poll = 0; poll < 200 && value[0] !== 1'b1; poll++)
+      tap_dr(64'h0, 15, value);
+    if (value[0] !== 1'b1)
+      fail("MBIST_STATUS never showed done");
+    else if (value[14:1] !== 14'h0)
+      fail($sformatf("MBIST_STATUS fail bits %04h", value[14:1]));
+    else
+      $display("MBIST done, 14 macros pass");
+    tap_logic_reset();
+    repeat (40) @(posedge clk);
+    expect_status(32'hB, 32'h2, "after Test-Logic-Reset");
+    pulse_main_reset(4);
+    reload_and_enable(pointers, words);
+    start_traffic(flows_list);
+    repeat (600) @(posedge clk);
+
+    // BIST started with traffic running and stopped by trst_n, traffic
+    // refused, then reset, reload and traffic again
+    tap_instruction_locking(4'h3);
+    repeat (1000) @(posedge clk);
+    #(3.7);
+    trst_n = 1'b0;
+    tms = 1'b1;
+    #(45.0);
+    trst_n = 1'b1;
+    tap_instruction = 4'h1;
+    tap_update_cycle = cycle;
+    tap_idle(1);
+    repeat (40) @(posedge clk);
+    expect_status(32'hB, 32'h2, "after BIST stopped by trst_n");
+    check_idcode("after BIST stopped by trst_n");
+    csr_write(REG_CTRL, 32'h1);
+    expect_refused(200, "ENABLE after a stopped BIST");
+    pulse_main_reset(4);
+    reload_and_enable(pointers, words);
+    repeat (600) @(posedge clk);
+    stop_traffic("before the last SCAN_MODE");
+
+    // trst_n with tck stopped resets the TAP
+    tap_instruction_locking(4'h2);
+    repeat (40) @(posedge clk);
+    expect_status(32'h8, 32'h8, "in SCAN_MODE");
+    tap_move(1'b1);
+    tap_move(1'b0);
+    tck_run = 1'b0;
+    #(45.0);
+    tms = 1'b1;
+    trst_n = 1'b0;
+    #(30.0);
+    trst_n = 1'b1;
+    tap_instruction = 4'h1;
+    tap_update_cycle = cycle;
+    repeat (40) @(posedge clk);
+    expect_status(32'hB, 32'h2, "after trst_n with tck stopped");
+    #(10.0);
+    tck_run = 1'b1;
+    tap_idle(1);
+    check_idcode("after trst_n with tck stopped");
+    pulse_main_reset(4);
+    reload_and_enable(pointers, words);
+    start_traffic(flows_list);
+    repeat (600) @(posedge clk);
+    stop_traffic("tap");
+    check_counters("tap", 1'b1);
+  endtask
+
+  // FRAMING AND REGISTERS
+  task automatic test_framing();
+    int f [4];
+    logic [15:0] unmapped [8] = '{16'h0018, 16'h0020, 16'h0030, 16'h003C, 16'h0080, 16'h0120, 16'h0200, 16'hFFFC};
+    logic [31:0] value;
+    logic [1:0] resp;
+
+    bring_up();
+    load_marker(8'h10, 1);
+    load_marker(8'h12, 2);
+    enable_ports();
+    for (int i = 0; i < 4; i++)
+      f[i] = stim.new_flow(-1, 8'h10 + 2 * (i % 2), 0);
+
+    // A lone last beat, then a packet
+    send_beat(f[0], 1'b1, 0);
+    send_packet(f[1], 0);
+    wait_idle(2000, "lone last beat");
+    check_counters("lone last beat", 1'b1);
+
+    // A first beat replaced by a new one
+    send_beat(f[0], 1'b0, 0);
+    send_packet(f[1], 0);
+    wait_idle(2000, "replaced first beat");
+    check_counters("replaced first beat", 1'b1);
+
+    // Two replaced, with gaps, then two lone last beats
+    send_beat(f[2], 1'b0, 3);
+    send_beat(f[3], 1'b0, 0);
+    send_packet(f[0], 5);
+    send_beat(f[1], 1'b1, 0);
+    send_beat(f[1], 1'b1, 2);
+    send_packet(f[2], 0);
+    wait_idle(2000, "mixed framing");
+    check_counters("mixed framing", 1'b1);
+
+    // Random framing with backpressure
+    out_ready_percent = 60;
+    for (int n = 0; n < 400; n++) begin
+      int kind;
+      kind = stim.random_range(RNG_TEST, 0, 9);
+      if (kind == 0)
+        send_beat(f[stim.random_range(RNG_TEST, 0, 3)], 1'b1, stim.random_range(RNG_GAPS, 0, 2));
+      else if (kind == 1)
+        send_beat(f[stim.random_range(RNG_TEST, 0, 3)], 1'b0, stim.random_range(RNG_GAPS, 0, 2));
+      else
+        send_packet(f[stim.random_range(RNG_TEST, 0, 3)], stim.random_range(RNG_GAPS, 0, 2));
+      while (in_queue.size() > 8)
+        @(posedge clk);
+    end
+    wait_idle(5000, "random framing");
+    out_ready_percent = 100;
+    check_counters("random framing", 1'b1);
+
+    // Registers
+    csr_read(REG_ID, value);
+    csr_read(16'h0001, value);
+    csr_read(16'h0003, value);
+    csr_read(REG_CTRL, value);
+    expect_status(32'hF, 32'h5, "ports open, no drain pending");
+    for (int i = 0; i < 16; i++)
+      csr_write(REG_STAGE0 + 16'(4 * i), stim.random32(RNG_TEST));
+    for (int i = 0; i < 16; i++)
+      csr_read(REG_STAGE0 + 16'(4 * i), value);
+    axil_write_strobe(REG_STAGE0 + 16'h8, 32'h0000_0000, 4'b0101, resp);
+    csr_read(REG_STAGE0 + 16'h8, value);
+    axil_write_strobe(REG_STAGE0 + 16'hA, 32'hFFFF_FFFF, 4'b1000, resp);
+    csr_read(REG_STAGE0 + 16'h8, value);
+    csr_write(16'h0200, 32'hFFFF_FFFF);
+    csr_write(16'h0030, 32'hFFFF_FFFF);
+    foreach (unmapped[i])
+      csr_read(unmapped[i], value);
+    csr_write(REG_LEASE, 32'h0001_0005);
+    csr_read(REG_LEASE, value);
+    csr_write(REG_LEASE, 32'h0);
+
+    // Main registers answer SLVERR during rst_n, the others OKAY
+    #(period_ns * 0.3);
+    main_reset_assert();
+    repeat (20) @(posedge clk);
+    axil_read(REG_EPOCH, value, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("EPOCH read during rst_n answered %02b", resp));
+    axil_write(REG_LEASE, 32'h7, resp);
+    if (resp !== RESP_SLVERR)
+      fail($sformatf("LEASE write during rst_n answered %02b", resp));
+    axil_read(REG_ID, value, resp);
+    axil_read(REG_STAGE0, value, resp);
+    #(period_ns * 0.3);
+    main_reset_release();
+    recover_after_main_reset();
+    csr_read(REG_LEASE, value);
+    send_packet(f[0], 0);
+    send_packet(f[1], 0);
+    wait_idle(2000, "after rst_n");
+    check_counters("framing", 1'b1);
+  endtask
+
+  // REWRITE
+  // Every micro-op, push and pop lengths, and checksums checked against a
+  // fresh computation over the real IPv4 headers.
+  task automatic test_rewrite();
+    int flows_list [$];
+    int next_ptr;
+    word_t word0;
+    word_t word1;
+    int outer;
+    int inner;
+    int shifts [11][2] = '{'{1, 0}, '{2, 0}, '{8, 0}, '{14, 0}, '{56, 0}, '{0, 4}, '{0, 14}, '{8, 14}, '{56, 14},
+                           '{4, 4}, '{31, 7}};
+
+    bring_up();
+    enable_ports();
+    next_ptr = 2;
+
+    // Tunnel push, outer lengths for two frame lengths, outer and inner checksums
+    for (int variant = 0; variant < 2; variant++) begin
+      stim.vxlan_push_record(variant, word0, word1, outer, inner);
+      load_record(next_ptr, word0, word1, outer, inner, 14);
+      for (int i = 0; i < 2; i++)
+        flows_list.push_back(stim.new_flow(-1, next_ptr, 0));
+      next_ptr += 2;
+    end
+
+    // NAT with a checksum constant for the IPv4 header
+    for (int i = 0; i < 2; i++) begin
+      int f;
+      f = stim.new_flow(-1, next_ptr, 0);
+      stim.nat_record(f, word0, word1);
+      load_record(next_ptr, word0, word1, -1, SLOTS_IN_USE >= 4 ? 14 : -1, 0);
+      flows_list.push_back(f);
+      next_ptr += 2;
+    end
+
+    // SET of each length, bytes past the window, NOP and reserved codes
+    for (int variant = 0; variant < 2; variant++) begin
+      load_record(next_ptr, stim.set_record(variant), stim.random_bytes_word(56), -1, -1, 0);
+      flows_list.push_back(stim.new_flow(-1, next_ptr, 0));
+      next_ptr += 2;
+    end
+
+    // Tunnel pop of 50 bytes, inner length, TTL and checksum
+    load_record(next_ptr, stim.pop_record(), stim.random_bytes_word(56), SLOTS_IN_USE >= 4 ? 14 : -1, -1, 14);
+    for (int i = 0; i < 2; i++)
+      flows_list.push_back(stim.new_flow(-1, next_ptr, 1));
+    next_ptr += 2;
+
+    // Push and pop lengths with the IPv4 header moved and updated
+    foreach (shifts[s]) begin
+      int moved;
+      moved = 14 + shifts[s][0] - shifts[s][1];
+      load_record(next_ptr, stim.shift_record(shifts[s][0], shifts[s][1]), stim.random_bytes_word(56), -1,
+                  moved % 2 == 0 && SLOTS_IN_USE >= 4 ? moved : -1, 0);
+      flows_list.push_back(stim.new_flow(-1, next_ptr, 0));
+      next_ptr += 2;
+    end
+
+    // Random records, one of them at the top pointer so that word 1 wraps
+    for (int r = 0; r < 16; r++) begin
+      int ptr;
+      ptr = r == 15 ? 255 : next_ptr;
+      stim.random_record(42, word0, word1);
+      load_record(ptr, word0, word1, -1, -1, 0);
+      flows_list.push_back(stim.new_flow(-1, ptr, 0));
+      if (r != 15)
+        next_ptr += 2;
+    end
+
+    // Packets of two frame lengths and edge TTL values, several header lengths
+    for (int round = 0; round < 6; round++) begin
+      foreach (flows_list[i]) begin
+        int ttl;
+        int frame_length;
+        int header_length;
+        ttl = round == 0 ? 0 : (round == 1 ? 1 : stim.random_range(RNG_DATA, 2, 255));
+        frame_length = round % 2 == 0 ? 64 : 1500;
+        header_length = stim.flow_kind[flows_list[i]] == 1 ? 72 : (round < 3 ? 42 : stim.random_range(RNG_TEST, 42, 72));
+        send_packet_at(flows_list[i], frame_length, header_length, ttl, stim.random_range(RNG_GAPS, 0, 1), 0);
+        while (in_queue.size() > 8)
+          @(posedge clk);
+      end
+    end
+    wait_idle(10000, "rewrite");
+    check_counters("rewrite", 1'b1);
+  endtask
+
+  // RUN ONE TEST
+  task automatic run_test();
+    case (test_name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "backpressure": test_backpressure();
+      "resets": test_resets();
+      "misses": test_misses();
+      "fills": test_fills();
+      "control": test_control();
+      "epoch": test_epoch();
+      "tap": test_tap();
+      "framing": test_framing();
+      "rewrite": test_rewrite();
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+  endtask
