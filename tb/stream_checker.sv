@@ -10,8 +10,7 @@ module stream_checker #(
   input  logic             ready,
   input  logic [WIDTH-1:0] payload,
   input  logic             last,
-  output int               errors,
-  output longint           transfers
+  output int               errors
 );
 
   logic             held = 1'b0;
@@ -19,10 +18,8 @@ module stream_checker #(
   logic             held_last;
   logic             second_due = 1'b0;
 
-  initial begin
+  initial
     errors = 0;
-    transfers = 0;
-  end
 
   task automatic fail(input string reason);
     errors++;
@@ -51,7 +48,6 @@ module stream_checker #(
 
       // Two beats a packet
       if (valid === 1'b1 && ready === 1'b1) begin
-        transfers++;
         if ($isunknown(payload) || $isunknown(last))
           fail("transfer with unknown payload");
         if (TWO_BEATS) begin

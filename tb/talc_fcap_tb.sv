@@ -159,27 +159,23 @@ module talc_fcap_tb;
 
   // RESET STATE SEEN BY THE CHECKS
   bit ports_closed = 1'b1;       // header-in and fill must refuse every beat
-  longint main_reset_low_cycle = 0;
   longint main_reset_start_cycle = -1000;
   longint main_release_cycle = -1000;
   int main_reset_edges = 0;
   int lite_reset_edges = 0;
 
   always @(posedge clk) begin
-    if (!rst_n) begin
-      main_reset_low_cycle <= cycle;
+    if (!rst_n)
       main_reset_edges <= main_reset_edges + 1;
-    end else begin
+    else
       main_reset_edges <= 0;
-    end
     if (!lite_rst_n)
       lite_reset_edges <= lite_reset_edges + 1;
     else
       lite_reset_edges <= 0;
   end
 
-  // No port takes a transfer while the logic behind it is in reset, and
-  // output valids fall at the first edge of the reset.
+  // Ports during a reset
   always @(posedge clk) begin
     if (checks_on) begin
       if (!rst_n) begin
@@ -220,7 +216,6 @@ module talc_fcap_tb;
   logic [383:0] rx_held_user;
   longint rx_held_cycle = 0;
   int rx_held_flow = -1;
-  longint last_first_beat_cycle = 0;
   longint packets_accepted = 0;
 
   task automatic header_in_accepted();
@@ -234,7 +229,6 @@ module talc_fcap_tb;
       rx_held_user = hdr_in_tuser;
       rx_held_cycle = cycle;
       rx_held_flow = in_current.flow;
-      last_first_beat_cycle = cycle;
     end else if (rx_held) begin
       model.now = cycle;
       model.register_packet(rx_held_flow, {hdr_in_tdata, rx_held_data}, rx_held_user[383:320], rx_held_cycle);
@@ -276,7 +270,7 @@ module talc_fcap_tb;
   bit beat1_due = 1'b0;
 
   always @(posedge clk) begin
-    // Beat 1 is valid in the cycle after beat 0's handshake.
+    // Beat 1 right after beat 0
     if (checks_on && beat1_due && rst_n && hdr_out_tvalid !== 1'b1)
       fail("hdr_out beat 1 not valid in the cycle after beat 0");
     beat1_due = checks_on && rst_n && hdr_out_tvalid === 1'b1 && hdr_out_tready && hdr_out_tlast === 1'b0;
@@ -373,7 +367,7 @@ module talc_fcap_tb;
     end
   end
 
-  // Answer the held requests of a flow at a given cycle.
+  // Held answers
   function automatic int release_answer(input int f, input longint due);
     int count;
     count = 0;
@@ -401,9 +395,8 @@ module talc_fcap_tb;
   endfunction
 
   // AXI4-LITE MASTER
-  // One process drives the port and serves the requests of every caller in
-  // order. A request wakes it at once, so an access can start in the first
-  // cycle after a reset.
+  // A request wakes the master at once, so that an access can start in the
+  // first cycle after a reset.
   typedef struct {
     bit write;
     logic [15:0] address;
@@ -476,8 +469,6 @@ module talc_fcap_tb;
     if (model.is_main(a) && okay_forbidden(address_cycle, reset_at_address))
       fail($sformatf("write to %04h answered OKAY though its address came in a main reset", address));
     if (a == REG_CTRL) begin
-      if (data[0] && !model.tested)
-        model.enabled = 1'b1;
       if (data[1])
         model.cache_cleared(started);
       if (data[2]) begin
@@ -715,9 +706,8 @@ module talc_fcap_tb;
   endtask
 
   // TAP DRIVER
-  // One process drives the TAP, so its steps have a single place in the
-  // code. TDI and TMS change on the falling edge of tck, and TDO is sampled
-  // there too, half a cycle after the rising edge that launched it.
+  // TDO is sampled on the falling edge of tck, half a cycle after the rising
+  // edge that launched it.
   localparam int TAP_IDLE = 0;
   localparam int TAP_IR = 1;
   localparam int TAP_DR = 2;
@@ -751,7 +741,7 @@ module talc_fcap_tb;
     tdi = tdi_value;
   endtask
 
-  // A step outside Shift-IR and Shift-DR, where tdo is 0
+  // Step with tdo low
   task automatic tap_quiet(input logic tms_value);
     logic tdo_value;
     tap_step(tms_value, 1'b0, tdo_value);
@@ -892,7 +882,7 @@ module talc_fcap_tb;
       fail($sformatf("IDCODE reads %08h %s", value[31:0], when));
   endtask
 
-  // Scan outputs are ANDed with test_mode, so they stay low outside SCAN_MODE.
+  // Scan outputs outside scan mode
   always @(posedge clk)
     if (checks_on && tap_instruction != 4'h2 && cycle > tap_update_cycle + 64 && scan_out !== 16'h0)
       fail($sformatf("scan_out %04h outside scan mode", scan_out));
@@ -914,7 +904,7 @@ module talc_fcap_tb;
     model.main_reset_release();
   endtask
 
-  // Asserted and released between clock edges, as an asynchronous reset may be.
+  // Pulse between clock edges
   task automatic pulse_main_reset(input int edges);
     #(period_ns * 0.3);
     main_reset_assert();
@@ -949,50 +939,42 @@ module talc_fcap_tb;
 
   // STREAM AND PROTOCOL CHECKERS
   int checker_errors [10];
-  longint checker_transfers [10];
 
   stream_checker #(.WIDTH(512 + 384), .NAME("hdr_in"), .TWO_BEATS(1'b0)) u_hdr_in_check (
     .clk(clk), .enable(checks_on), .source_reset(1'b0), .valid(hdr_in_tvalid), .ready(hdr_in_tready),
-    .payload({hdr_in_tdata, hdr_in_tuser}), .last(hdr_in_tlast), .errors(checker_errors[0]),
-    .transfers(checker_transfers[0]));
+    .payload({hdr_in_tdata, hdr_in_tuser}), .last(hdr_in_tlast), .errors(checker_errors[0]));
 
   stream_checker #(.WIDTH(512 + 72), .NAME("hdr_out"), .TWO_BEATS(1'b1)) u_hdr_out_check (
     .clk(clk), .enable(checks_on), .source_reset(!rst_n), .valid(hdr_out_tvalid), .ready(hdr_out_tready),
-    .payload({hdr_out_tdata, hdr_out_tuser}), .last(hdr_out_tlast), .errors(checker_errors[1]),
-    .transfers(checker_transfers[1]));
+    .payload({hdr_out_tdata, hdr_out_tuser}), .last(hdr_out_tlast), .errors(checker_errors[1]));
 
   stream_checker #(.WIDTH(384), .NAME("miss_req")) u_miss_check (
     .clk(clk), .enable(checks_on), .source_reset(!rst_n), .valid(miss_req_valid), .ready(miss_req_ready),
-    .payload(miss_req_data), .last(1'b0), .errors(checker_errors[2]), .transfers(checker_transfers[2]));
+    .payload(miss_req_data), .last(1'b0), .errors(checker_errors[2]));
 
   stream_checker #(.WIDTH(365), .NAME("fill")) u_fill_check (
     .clk(clk), .enable(checks_on), .source_reset(1'b0), .valid(fill_valid), .ready(fill_ready),
-    .payload(fill_data[364:0]), .last(1'b0), .errors(checker_errors[3]), .transfers(checker_transfers[3]));
+    .payload(fill_data[364:0]), .last(1'b0), .errors(checker_errors[3]));
 
   stream_checker #(.WIDTH(34), .NAME("s_axil_b")) u_b_check (
     .clk(clk_lite), .enable(checks_on), .source_reset(!lite_rst_n), .valid(s_axil_bvalid),
-    .ready(s_axil_bready), .payload({32'd0, s_axil_bresp}), .last(1'b0), .errors(checker_errors[4]),
-    .transfers(checker_transfers[4]));
+    .ready(s_axil_bready), .payload({32'd0, s_axil_bresp}), .last(1'b0), .errors(checker_errors[4]));
 
   stream_checker #(.WIDTH(34), .NAME("s_axil_r")) u_r_check (
     .clk(clk_lite), .enable(checks_on), .source_reset(!lite_rst_n), .valid(s_axil_rvalid),
-    .ready(s_axil_rready), .payload({s_axil_rdata, s_axil_rresp}), .last(1'b0), .errors(checker_errors[5]),
-    .transfers(checker_transfers[5]));
+    .ready(s_axil_rready), .payload({s_axil_rdata, s_axil_rresp}), .last(1'b0), .errors(checker_errors[5]));
 
   stream_checker #(.WIDTH(16), .NAME("s_axil_aw")) u_aw_check (
     .clk(clk_lite), .enable(checks_on), .source_reset(!lite_rst_n), .valid(s_axil_awvalid),
-    .ready(s_axil_awready), .payload(s_axil_awaddr), .last(1'b0), .errors(checker_errors[6]),
-    .transfers(checker_transfers[6]));
+    .ready(s_axil_awready), .payload(s_axil_awaddr), .last(1'b0), .errors(checker_errors[6]));
 
   stream_checker #(.WIDTH(36), .NAME("s_axil_w")) u_w_check (
     .clk(clk_lite), .enable(checks_on), .source_reset(!lite_rst_n), .valid(s_axil_wvalid),
-    .ready(s_axil_wready), .payload({s_axil_wdata, s_axil_wstrb}), .last(1'b0), .errors(checker_errors[8]),
-    .transfers(checker_transfers[8]));
+    .ready(s_axil_wready), .payload({s_axil_wdata, s_axil_wstrb}), .last(1'b0), .errors(checker_errors[8]));
 
   stream_checker #(.WIDTH(16), .NAME("s_axil_ar")) u_ar_check (
     .clk(clk_lite), .enable(checks_on), .source_reset(!lite_rst_n), .valid(s_axil_arvalid),
-    .ready(s_axil_arready), .payload(s_axil_araddr), .last(1'b0), .errors(checker_errors[9]),
-    .transfers(checker_transfers[9]));
+    .ready(s_axil_arready), .payload(s_axil_araddr), .last(1'b0), .errors(checker_errors[9]));
 
   axil_checker u_axil_check (
     .clk(clk_lite), .enable(checks_on), .lite_reset(!lite_rst_n), .awvalid(s_axil_awvalid),
@@ -1069,6 +1051,7 @@ module talc_fcap_tb;
       fail($sformatf("%s: %0d packets still inside after %0d cycles (input queue %0d, fills queued %0d)", when,
                      model.pending(), limit, in_queue.size(), answer_queue.size()));
     repeat (4) @(posedge clk);
+    model.check_requests_due();
   endtask
 
   task automatic wait_input_drained(input int limit);

@@ -12,7 +12,7 @@
       fail($sformatf("%s: STATUS %08h, expected %08h under mask %08h", when, status, value, mask));
   endtask
 
-  // The header-in and fill ports stay closed for a while.
+  // Ports stay closed
   task automatic expect_refused(input int count, input string when);
     for (int i = 0; i < count; i++) begin
       @(posedge clk);
@@ -48,7 +48,7 @@
       fail($sformatf("%s: flow %0d sent %0d miss requests, expected %0d", when, f, model.flows[f].requests, count));
   endtask
 
-  // Release the held fill with the oldest request, one at a time.
+  // Held fills in request order
   task automatic release_held_in_order(input int limit);
     int waited;
     waited = 0;
@@ -69,7 +69,7 @@
     return (avoid + 1 + stim.random_range(RNG_TEST, 0, 254)) % 256;
   endfunction
 
-  // A set that no flow of the test uses yet
+  // Set of no flow yet
   function automatic int unused_set();
     int set;
     bit taken;
@@ -90,7 +90,7 @@
   // with one new flow in sixteen so that fills keep arriving.
   task automatic test_workload();
     int hot [$];
-    int pointers [4] = '{8'h10, 8'h20, 8'h30, 8'h40};
+    int pointers [4] = '{'h10, 'h20, 'h30, 'h40};
     int cold_count [256];
     int measured;
     int window_start;
@@ -168,10 +168,10 @@
 
     bring_up();
     stim.vxlan_push_record(1, word0, word1, outer, inner);
-    load_record(8'h10, word0, word1, outer, inner, 14);
+    load_record('h10, word0, word1, outer, inner, 14);
     enable_ports();
     for (int i = 0; i < 4; i++)
-      flows_list.push_back(stim.new_flow(-1, 8'h10, 0));
+      flows_list.push_back(stim.new_flow(-1, 'h10, 0));
     foreach (flows_list[i])
       send_packet(flows_list[i], 0);
     wait_idle(2000, "latency warm-up");
@@ -198,8 +198,7 @@
   endtask
 
   // BACKPRESSURE
-  // Random ready on every port, random gaps, evictions, and fills at full
-  // rate after a held batch.
+  // Random ready, gaps and evictions
   task automatic test_backpressure();
     int flows_list [$];
     int pointers [$];
@@ -220,7 +219,7 @@
 
     for (int r = 0; r < 8; r++) begin
       int ptr;
-      ptr = 8'h50 + 2 * r;
+      ptr = 'h50 + 2 * r;
       if (r < 2) begin
         stim.vxlan_push_record(r, word0, word1, outer, inner);
         load_record(ptr, word0, word1, outer, inner, 14);
@@ -261,7 +260,7 @@
   endtask
 
   // RESETS
-  // Each reset alone in mid-traffic, at each beat phase of each port.
+  // Each reset alone in mid-traffic
   function automatic bit reset_point_reached(input int point);
     case (point)
       0: return hdr_in_tvalid && !hdr_in_tlast && hdr_in_tready === 1'b1;
@@ -308,13 +307,13 @@
 
     bring_up();
     stim.vxlan_push_record(0, word0, word1, outer, inner);
-    load_record(8'h10, word0, word1, outer, inner, 14);
-    load_marker(8'h20, 2);
+    load_record('h10, word0, word1, outer, inner, 14);
+    load_marker('h20, 2);
     stim.random_record(42, word0, word1);
-    load_record(8'h30, word0, word1, -1, -1, 0);
+    load_record('h30, word0, word1, -1, -1, 0);
     enable_ports();
     for (int i = 0; i < 16; i++)
-      flows_list.push_back(stim.new_flow(-1, 8'h10 + 8'h10 * (i % 3), 0));
+      flows_list.push_back(stim.new_flow(-1, 'h10 + 'h10 * (i % 3), 0));
     // Flows without install keep misses and fills going.
     for (int i = 0; i < 4; i++)
       model.flows[flows_list[i]].install = 1'b0;
@@ -328,12 +327,12 @@
       background_traffic(flows_list, 1000000, 2);
     join_none
 
-    // Main reset at each beat phase of header-in, header-out, miss and fill
+    // Main reset at each beat phase
     for (int point = 0; point <= 10; point++) begin
       for (int variant = 0; variant < 2; variant++) begin
         repeat (150) @(posedge clk);
         if (point == 10) begin
-          // An AXI4-Lite access to the main domain in flight
+          // Main-domain access in flight
           fork
             if (variant == 0)
               axil_write(REG_LEASE, 32'h0, resp);
@@ -349,13 +348,12 @@
       end
     end
 
-    // The epoch and the lease live in the main domain and survive lite_rst_n.
+    // Epoch and lease kept by lite_rst_n
     csr_write(REG_CTRL, 32'h4);
     csr_write(REG_CTRL, 32'h4);
     csr_write(REG_LEASE, 32'h1);
 
-    // AXI4-Lite reset with the address taken, the data pending, a response
-    // pending, and a commit handed to the main domain.
+    // AXI4-Lite reset at each phase
     for (int variant = 0; variant < 4; variant++) begin
       repeat (100) @(posedge clk);
       case (variant)
@@ -388,7 +386,6 @@
         end
         3: begin
           word_t marker;
-          int f;
           marker = stim.marker_record(7);
           stage_word(marker);
           axil_ready_percent = 0;
@@ -399,8 +396,8 @@
             @(posedge clk_lite);
           repeat (4) @(posedge clk_lite);
           // The commit completes in the main domain.
-          model.action[8'h40] = marker;
-          model.action_known[8'h40] = 1'b1;
+          model.action['h40] = marker;
+          model.action_known['h40] = 1'b1;
         end
         default: ;
       endcase
@@ -409,7 +406,7 @@
       axil_ready_percent = 100;
       while (!axil_idle())
         @(posedge clk_lite);
-      // An access in the first cycle after the reset
+      // First access after the reset
       axil_read(REG_ID, data, resp);
       if (resp !== RESP_OKAY || data !== ID_VALUE)
         fail($sformatf("ID read %08h %02b in the first cycle after lite_rst_n", data, resp));
@@ -419,14 +416,14 @@
       if (variant == 3) begin
         stage_word(stim.random_bytes_word(56));
         csr_write(REG_COMMIT, 32'h41);
-        model.outer_ipv4[8'h40] = -1;
-        model.inner_ipv4[8'h40] = -1;
-        flows_list.push_back(stim.new_flow(-1, 8'h40, 0));
-        flows_list.push_back(stim.new_flow(-1, 8'h40, 0));
+        model.outer_ipv4['h40] = -1;
+        model.inner_ipv4['h40] = -1;
+        flows_list.push_back(stim.new_flow(-1, 'h40, 0));
+        flows_list.push_back(stim.new_flow(-1, 'h40, 0));
       end
     end
 
-    // TAP reset in mid-shift, then an IDCODE read at once
+    // TAP reset in mid-shift
     for (int variant = 0; variant < 3; variant++) begin
       logic [63:0] value;
       logic [3:0] captured;
@@ -463,8 +460,7 @@
   endtask
 
   // MISSES
-  // A full miss table after reset, collisions on the set index and on the
-  // whole CRC, and a new key that collides while every entry is sent.
+  // Full miss table and collisions
   task automatic test_misses();
     int group [$];
     int all [$];
@@ -481,9 +477,9 @@
       load_marker(2 * r, r + 1);
     enable_ports();
 
-    // Six keys on one set, two pairs with equal CRC-32, and distinct sets
+    // Colliding and distinct keys
     for (int i = 0; i < 6; i++)
-      group.push_back(stim.new_flow(8'h5A, 2 * (i % 8), 0));
+      group.push_back(stim.new_flow('h5A, 2 * (i % 8), 0));
     all = group;
     for (int pair = 0; pair < 2; pair++) begin
       int f;
@@ -509,7 +505,7 @@
     if (requests_seen != 22)
       fail($sformatf("%0d miss requests for 22 new flows", requests_seen));
 
-    // The same flows again: two ways per set hold, the collisions resolve
+    // Same flows again
     model.clear_request_counts();
     foreach (all[i])
       send_packet(all[i], 0);
@@ -517,8 +513,7 @@
     for (int i = 6; i < all.size(); i++)
       expect_requests(all[i], 0, "second pass");
 
-    // Every entry sent, then a key with the same CRC-32 as a pending one,
-    // a merge and a set collision
+    // Collisions with every entry sent
     answers_held = 1'b1;
     base = int'(requests_seen);
     for (int i = 0; i < 16; i++)
@@ -554,14 +549,14 @@
     pattern = crc_null_pattern();
     bring_up();
     for (int r = 0; r < 8; r++) begin
-      pointers[r] = 8'h80 + 2 * r;
+      pointers[r] = 'h80 + 2 * r;
       load_marker(pointers[r], 16 + r);
     end
     enable_ports();
     answer_delay_min = 2;
     answer_delay_max = 10;
 
-    // A fill at each cycle offset from the second packet of a pending flow
+    // Fill at each cycle offset
     for (int parity = 0; parity < 2; parity++) begin
       for (int offset = -6; offset <= 12; offset++) begin
         int f;
@@ -600,7 +595,7 @@
         if (parity == 0 ? !covered_even.exists(offset) : !covered_odd.exists(offset))
           fail($sformatf("no fill landed %0d cycles after a first beat in arrival phase %0d", offset, parity));
 
-    // Two fills back to back: same set, different sets, equal CRC-32
+    // Two fills back to back
     for (int variant = 0; variant < 3; variant++) begin
       int a;
       int b;
@@ -631,7 +626,7 @@
       expect_requests(b, 1, "installed by the second of two fills");
     end
 
-    // A fill without install resolves its packets and leaves the flow out
+    // Fill without install
     begin
       int f;
       f = stim.new_flow(-1, pointers[5], 0);
@@ -643,7 +638,7 @@
       expect_requests(f, 2, "no install");
     end
 
-    // A fill whose key differs from its entry's is dropped and counted
+    // Fill with a wrong key
     begin
       int f;
       answer_t bogus;
@@ -670,8 +665,6 @@
   endtask
 
   // CONTROL
-  // Commits during traffic, a drain before reuse, a flush during lookups,
-  // and the lease against the epoch.
   task automatic poll_drain(input int limit);
     logic [31:0] status;
     int waited;
@@ -700,22 +693,22 @@
     int inner;
 
     bring_up();
-    load_marker(8'h60, 1);
-    load_marker(8'h70, 3);
+    load_marker('h60, 1);
+    load_marker('h70, 3);
     stim.vxlan_push_record(1, word0, word1, outer, inner);
-    load_record(8'h78, word0, word1, outer, inner, 14);
+    load_record('h78, word0, word1, outer, inner, 14);
     enable_ports();
     for (int i = 0; i < 8; i++)
-      a_flows.push_back(stim.new_flow(-1, 8'h60, 0));
+      a_flows.push_back(stim.new_flow(-1, 'h60, 0));
     for (int i = 0; i < 4; i++)
-      b_flows.push_back(stim.new_flow(-1, i % 2 == 0 ? 8'h70 : 8'h78, 0));
+      b_flows.push_back(stim.new_flow(-1, i % 2 == 0 ? 'h70 : 'h78, 0));
     foreach (a_flows[i])
       send_packet(a_flows[i], 0);
     foreach (b_flows[i])
       send_packet(b_flows[i], 0);
     wait_idle(3000, "control warm-up");
 
-    // Replace the action of the A flows during traffic
+    // Record replaced during traffic
     background_stop = 1'b0;
     mixed = a_flows;
     foreach (b_flows[i])
@@ -724,9 +717,9 @@
       background_traffic(mixed, 1000000, 1);
     join_none
     repeat (200) @(posedge clk);
-    load_marker(8'h68, 2);
+    load_marker('h68, 2);
     foreach (a_flows[i])
-      model.remap_flow(a_flows[i], 8'h68);
+      model.remap_flow(a_flows[i], 'h68);
     csr_write(REG_CTRL, 32'h8);
     poll_drain(5000);
     csr_write(REG_CTRL, 32'h2);
@@ -735,12 +728,12 @@
     csr_write(REG_CTRL, 32'h8);
     poll_drain(5000);
     // No packet can reach the old record now, so it is reused at once.
-    load_marker(8'h60, 9);
+    load_marker('h60, 9);
     repeat (500) @(posedge clk);
     background_stop = 1'b1;
     wait_idle(5000, "record replaced");
 
-    // Flush during lookups: every flow misses once afterwards
+    // Flush during lookups
     model.clear_request_counts();
     background_stop = 1'b0;
     fork
@@ -754,9 +747,9 @@
     foreach (b_flows[i])
       expect_requests(b_flows[i], 1, "after a flush");
 
-    // Lease against the age of each entry
+    // Lease against entry age
     for (int i = 0; i < 4; i++)
-      g[i] = stim.new_flow(-1, 8'h70, 0);
+      g[i] = stim.new_flow(-1, 'h70, 0);
     for (int i = 0; i < 4; i++)
       send_packet(g[i], 0);
     wait_idle(2000, "installed at epoch 0");
@@ -766,12 +759,12 @@
       logic [31:0] value;
       csr_read(REG_EPOCH, value);
     end
-    g[4] = stim.new_flow(-1, 8'h70, 0);
+    g[4] = stim.new_flow(-1, 'h70, 0);
     send_packet(g[4], 0);
     wait_idle(2000, "installed at epoch 2");
     model.clear_request_counts();
     read_counter(REG_CNT_EXPIRED, expired_before);
-    model.remap_flow(g[0], 8'h68);
+    model.remap_flow(g[0], 'h68);
     csr_write(REG_LEASE, 32'h1);
     model.settle_flow(g[0]);
     begin
@@ -811,7 +804,7 @@
   endtask
 
   // EPOCH
-  // Pipelined CTRL writes, each advancing the epoch.
+  // Pipelined epoch advances
   task automatic advance_epoch(input int count);
     int addresses;
     int data;
@@ -868,11 +861,11 @@
     logic [31:0] value;
 
     bring_up();
-    load_marker(8'h10, 1);
-    load_marker(8'h12, 2);
+    load_marker('h10, 1);
+    load_marker('h12, 2);
     enable_ports();
     for (int i = 0; i < 4; i++)
-      e[i] = stim.new_flow(-1, 8'h10 + 2 * (i % 2), 0);
+      e[i] = stim.new_flow(-1, 'h10 + 2 * (i % 2), 0);
     for (int i = 0; i < 4; i++)
       send_packet(e[i], 0);
     wait_idle(2000, "installed at epoch 0");
@@ -880,7 +873,7 @@
     advance_epoch(65533);
     csr_read(REG_EPOCH, value);
 
-    // Renew the flows near the wrap, where they must hit
+    // Flows renewed near the wrap
     model.clear_request_counts();
     csr_write(REG_LEASE, 32'd65000);
     for (int i = 0; i < 4; i++)
@@ -897,7 +890,7 @@
     for (int i = 0; i < 4; i++)
       expect_requests(e[i], 0, "at epoch 65535");
 
-    // The wrap clears the valid bits and the lease
+    // Wrap to zero
     advance_epoch(1);
     csr_read(REG_EPOCH, value);
     csr_read(REG_LEASE, value);
@@ -946,19 +939,19 @@
 
     bring_up();
     stim.vxlan_push_record(1, word0, word1, outer, inner);
-    load_record(8'h10, word0, word1, outer, inner, 14);
-    load_marker(8'h20, 4);
-    for (int p = 8'h10; p <= 8'h21; p++)
+    load_record('h10, word0, word1, outer, inner, 14);
+    load_marker('h20, 4);
+    for (int p = 'h10; p <= 'h21; p++)
       if (model.action_known[p]) begin
         pointers.push_back(p);
         words.push_back(model.action[p]);
       end
     enable_ports();
     for (int i = 0; i < 8; i++)
-      flows_list.push_back(stim.new_flow(-1, i % 2 == 0 ? 8'h10 : 8'h20, 0));
+      flows_list.push_back(stim.new_flow(-1, i % 2 == 0 ? 'h10 : 'h20, 0));
     start_traffic(flows_list);
 
-    // IDCODE, instruction capture and BYPASS, with traffic running
+    // IDCODE, capture and BYPASS
     check_idcode("after trst_n");
     tap_ir(4'h1, captured);
     if (captured !== 4'b0101)
@@ -978,7 +971,7 @@
     tap_idle(4);
     stop_traffic("before SCAN_MODE");
 
-    // SCAN_MODE: locked, exit, ENABLE ignored until rst_n
+    // SCAN_MODE entry and exit
     tap_instruction_locking(4'h2);
     repeat (40) @(posedge clk);
     expect_status(32'hB, 32'hA, "in SCAN_MODE");
@@ -1000,7 +993,7 @@
     expect_status(32'hB, 32'h1, "after rst_n and ENABLE");
     stop_traffic("before MBIST_RUN");
 
-    // MBIST_RUN to the end: done and fourteen passes
+    // MBIST_RUN to the end
     tap_instruction_locking(4'h3);
     repeat (40) @(posedge clk);
     expect_status(32'hB, 32'hA, "during MBIST_RUN");
@@ -1022,8 +1015,7 @@
     start_traffic(flows_list);
     repeat (600) @(posedge clk);
 
-    // BIST started with traffic running and stopped by trst_n, traffic
-    // refused, then reset, reload and traffic again
+    // BIST stopped by trst_n
     tap_instruction_locking(4'h3);
     repeat (1000) @(posedge clk);
     #(3.7);
@@ -1044,7 +1036,7 @@
     repeat (600) @(posedge clk);
     stop_traffic("before the last SCAN_MODE");
 
-    // trst_n with tck stopped resets the TAP
+    // trst_n with tck stopped
     tap_instruction_locking(4'h2);
     repeat (40) @(posedge clk);
     expect_status(32'h8, 32'h8, "in SCAN_MODE");
@@ -1080,25 +1072,25 @@
     logic [1:0] resp;
 
     bring_up();
-    load_marker(8'h10, 1);
-    load_marker(8'h12, 2);
+    load_marker('h10, 1);
+    load_marker('h12, 2);
     enable_ports();
     for (int i = 0; i < 4; i++)
-      f[i] = stim.new_flow(-1, 8'h10 + 2 * (i % 2), 0);
+      f[i] = stim.new_flow(-1, 'h10 + 2 * (i % 2), 0);
 
-    // A lone last beat, then a packet
+    // Lone last beat
     send_beat(f[0], 1'b1, 0);
     send_packet(f[1], 0);
     wait_idle(2000, "lone last beat");
     check_counters("lone last beat", 1'b1);
 
-    // A first beat replaced by a new one
+    // Replaced first beat
     send_beat(f[0], 1'b0, 0);
     send_packet(f[1], 0);
     wait_idle(2000, "replaced first beat");
     check_counters("replaced first beat", 1'b1);
 
-    // Two replaced, with gaps, then two lone last beats
+    // Mixed framing
     send_beat(f[2], 1'b0, 3);
     send_beat(f[3], 1'b0, 0);
     send_packet(f[0], 5);
@@ -1148,7 +1140,7 @@
     csr_read(REG_LEASE, value);
     csr_write(REG_LEASE, 32'h0);
 
-    // Main registers answer SLVERR during rst_n, the others OKAY
+    // Accesses during rst_n
     #(period_ns * 0.3);
     main_reset_assert();
     repeat (20) @(posedge clk);
@@ -1171,8 +1163,6 @@
   endtask
 
   // REWRITE
-  // Every micro-op, push and pop lengths, and checksums checked against a
-  // fresh computation over the real IPv4 headers.
   task automatic test_rewrite();
     int flows_list [$];
     int next_ptr;
@@ -1187,7 +1177,7 @@
     enable_ports();
     next_ptr = 2;
 
-    // Tunnel push, outer lengths for two frame lengths, outer and inner checksums
+    // Tunnel push
     for (int variant = 0; variant < 2; variant++) begin
       stim.vxlan_push_record(variant, word0, word1, outer, inner);
       load_record(next_ptr, word0, word1, outer, inner, 14);
@@ -1196,7 +1186,7 @@
       next_ptr += 2;
     end
 
-    // NAT with a checksum constant for the IPv4 header
+    // NAT with a checksum constant
     for (int i = 0; i < 2; i++) begin
       int f;
       f = stim.new_flow(-1, next_ptr, 0);
@@ -1206,20 +1196,20 @@
       next_ptr += 2;
     end
 
-    // SET of each length, bytes past the window, NOP and reserved codes
+    // SET, NOP and reserved codes
     for (int variant = 0; variant < 2; variant++) begin
       load_record(next_ptr, stim.set_record(variant), stim.random_bytes_word(56), -1, -1, 0);
       flows_list.push_back(stim.new_flow(-1, next_ptr, 0));
       next_ptr += 2;
     end
 
-    // Tunnel pop of 50 bytes, inner length, TTL and checksum
+    // Tunnel pop
     load_record(next_ptr, stim.pop_record(), stim.random_bytes_word(56), SLOTS_IN_USE >= 4 ? 14 : -1, -1, 14);
     for (int i = 0; i < 2; i++)
       flows_list.push_back(stim.new_flow(-1, next_ptr, 1));
     next_ptr += 2;
 
-    // Push and pop lengths with the IPv4 header moved and updated
+    // Push and pop lengths
     foreach (shifts[s]) begin
       int moved;
       moved = 14 + shifts[s][0] - shifts[s][1];
@@ -1229,7 +1219,7 @@
       next_ptr += 2;
     end
 
-    // Random records, one of them at the top pointer so that word 1 wraps
+    // Random records
     for (int r = 0; r < 16; r++) begin
       int ptr;
       ptr = r == 15 ? 255 : next_ptr;
@@ -1240,7 +1230,7 @@
         next_ptr += 2;
     end
 
-    // Packets of two frame lengths and edge TTL values, several header lengths
+    // Packets of each record
     for (int round = 0; round < 6; round++) begin
       foreach (flows_list[i]) begin
         int ttl;

@@ -95,7 +95,7 @@ package talc_ref_pkg;
     return ones_fold(sum);
   endfunction
 
-  // Sum over a 20-byte IPv4 header; 16'hFFFF means its checksum is right.
+  // IPv4 header sum
   function automatic logic [15:0] ipv4_sum(input window_t w, input int offset);
     logic [31:0] sum;
     sum = '0;
@@ -239,7 +239,7 @@ package talc_ref_pkg;
     return word0;
   endfunction
 
-  // Operand with a big-endian 16-bit value in bytes 0 and 1
+  // Big-endian 16-bit operand
   function automatic logic [79:0] operand16(input logic [15:0] value);
     logic [79:0] operand;
     operand = '0;
@@ -267,6 +267,7 @@ package talc_ref_pkg;
     int requests;
     int age;
     longint last_fill;
+    bit request_due;
   } flow_t;
 
   // A packet keeps the record words it may use, as they stood when it was
@@ -321,7 +322,6 @@ package talc_ref_pkg;
     // Main-domain state and counters since the last rst_n
     int epoch;
     int lease;
-    bit enabled;
     bit tested;
     bit lossy_window;
     bit lock_window;
@@ -379,6 +379,7 @@ package talc_ref_pkg;
       f.requests = 0;
       f.age = -1;
       f.last_fill = -1000;
+      f.request_due = 1'b0;
       flows.push_back(f);
       return flows.size() - 1;
     endfunction
@@ -458,12 +459,12 @@ package talc_ref_pkg;
         flows[i].state = FLOW_UNCACHED;
         flows[i].outstanding = 0;
         flows[i].age = -1;
+        flows[i].request_due = 1'b0;
       end
       foreach (expected[i])
         expected[i].lossy = 1'b1;
       epoch = 0;
       lease = 0;
-      enabled = 1'b0;
       tested = 1'b0;
       lossy_window = 1'b1;
       lock_window = 1'b0;
@@ -497,7 +498,6 @@ package talc_ref_pkg;
     // their content is undefined where their reads met the BIST.
     function void test_lock();
       tested = 1'b1;
-      enabled = 1'b0;
       lossy_window = 1'b1;
       lock_window = 1'b1;
       foreach (expected[i]) begin
@@ -505,6 +505,8 @@ package talc_ref_pkg;
         expected[i].content_free = 1'b1;
       end
       all_flows(FLOW_UNKNOWN);
+      foreach (flows[i])
+        flows[i].request_due = 1'b0;
     endfunction
 
     // INPUT SIDE
@@ -530,6 +532,12 @@ package talc_ref_pkg;
       if (!action_known[p.ptr_a] || !action_known[(p.ptr_a + 1) % 256])
         fail($sformatf("packet %0d uses pointer %0d, whose record is not known", p.id, p.ptr_a));
       expected.push_back(p);
+
+      // A key that is neither valid nor pending must be requested. Shortly
+      // after a fill its entry may still resolve the packet.
+      if (!lossy_window && flows[f].outstanding == 0 && flows[f].last_fill + 64 < now
+          && (flows[f].state == FLOW_UNCACHED || flows[f].state == FLOW_STALE))
+        flows[f].request_due = 1'b1;
       count_pkt_in++;
     endfunction
 
@@ -611,7 +619,7 @@ package talc_ref_pkg;
       end
     endfunction
 
-    // Checksums and lengths recomputed from the output, apart from the rewrite model
+    // Independent header checks
     function void check_headers(window_t w, int ptr, word_t word0, packet_t p);
       if (outer_ipv4[ptr] >= 0) begin
         int offset;
@@ -637,6 +645,15 @@ package talc_ref_pkg;
 
     function int pending();
       return expected.size();
+    endfunction
+
+    // At rest, every miss that the cache state called for has been requested.
+    function void check_requests_due();
+      foreach (flows[i])
+        if (flows[i].request_due) begin
+          fail($sformatf("no miss request for flow %0d, which was neither cached nor pending", i));
+          flows[i].request_due = 1'b0;
+        end
     endfunction
 
     // MISS REQUESTS AND FILLS
@@ -671,6 +688,7 @@ package talc_ref_pkg;
         fail($sformatf("second miss request for flow %0d while one is unanswered", f));
       flows[f].outstanding++;
       flows[f].requests++;
+      flows[f].request_due = 1'b0;
       if (flows[f].state == FLOW_STALE)
         flows[f].state = FLOW_UNKNOWN;
       tag_live[tag] = 1'b1;
@@ -691,6 +709,7 @@ package talc_ref_pkg;
       if (tag_live[tag] && tag_flow[tag] == f) begin
         tag_live[tag] = 1'b0;
         flows[f].outstanding--;
+        flows[f].last_fill = now;
         if (install)
           installed(f);
         else if (flows[f].state == FLOW_CACHED)
@@ -747,7 +766,7 @@ package talc_ref_pkg;
       action_known[address] = 1'b1;
     endfunction
 
-    // Reads whose value the specification fixes at any time
+    // Register reads
     function void read_check(logic [15:0] address, logic [31:0] data, logic [1:0] resp, bit slverr_allowed);
       logic [15:0] a;
       a = {address[15:2], 2'b00};
@@ -775,7 +794,7 @@ package talc_ref_pkg;
         if (stage_known[index] && data !== stage[index])
           fail($sformatf("STAGE%0d reads %08h, expected %08h", index, data, stage[index]));
       end else if (a == REG_STATUS || (a >= REG_CNT_HIT && a <= REG_CNT_EXPIRED)) begin
-        // checked by the tests where the value is settled
+        // settled values checked by the tests
       end else begin
         if (data !== 32'd0)
           fail($sformatf("unmapped address %04h reads %08h", address, data));

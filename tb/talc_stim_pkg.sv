@@ -1,7 +1,8 @@
 package talc_stim_pkg;
   import talc_ref_pkg::*;
 
-  // Random streams, one for each use, so that changing one does not move the others
+  // Random streams, one for each use, so that changing one does not move the
+  // others
   localparam int RNG_TEST = 0;
   localparam int RNG_GAPS = 1;
   localparam int RNG_OUT_READY = 2;
@@ -53,7 +54,7 @@ package talc_stim_pkg;
     endfunction
 
     // KEYS
-    // Table-driven CRC, used only to search for keys of a given set.
+    // Table-driven CRC for key search
     function logic [31:0] fast_hash(key_t key);
       logic [31:0] crc;
       crc = 32'hFFFF_FFFF;
