@@ -1,0 +1,82 @@
+# PLATFORM
+set platform $::env(FLOW_HOME)/platforms/asap7
+set lib_dir $platform/lib/NLDM
+set tech_lef $platform/lef/asap7_tech_1x_201209.lef
+set cell_lefs [lmap vt {R L SL} { string cat $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef }]
+set macro_masters {fakeram_256x128 fakeram7_64x256}
+set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
+
+set slow_libs {}
+foreach vt {RVT LVT SLVT} {
+  lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]
+}
+set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
+
+set netlist build/synth/talc_fcap.v
+set sdc_file constraints/talc_fcap.sdc
+set stage_dir build/flow
+
+# FLOORPLAN
+set site asap7sc7p5t
+set core_sites 2482          ;# 134.028 um
+set core_rows 1740           ;# 469.8 um
+set core_margin 1.08
+set key_band_height 252.0
+set buffer_band_height 94.0
+set action_band_height 84.0
+set pin_channel 4.0
+set macro_halo 2.0
+set macro_track_pitch 0.048  ;# M4, the macros' pin layer
+set tap_cell TAPCELL_ASAP7_75t_R
+set tap_distance 25
+
+# Wrapper, band, column and place in the column from the north.
+set macro_plan {
+  u_ks_w0_m0 key west 0   u_ks_w0_m1 key west 1   u_ks_w0_m2 key west 2
+  u_ks_w1_m0 key east 0   u_ks_w1_m1 key east 1   u_ks_w1_m2 key east 2
+  u_hb_m0 buffer west 0   u_hb_m1 buffer west 1
+  u_hb_m2 buffer east 0   u_hb_m3 buffer east 1
+  u_as_m0 action west_outer 0   u_as_m1 action west_inner 0
+  u_as_m2 action east_inner 0   u_as_m3 action east_outer 0
+}
+
+# PINS
+set pin_layer_horizontal M6
+set pin_layers_vertical {M5 M7}
+set west_pin_band {200 270}  ;# AXI4-Lite, TAP, clocks and resets
+
+# POWER GRID
+# Bumps stand at 50 um in both directions about the core centre, VDD and VSS
+# alternating. Each bump row has an M8 pair under it and each column an M9
+# pair, so every bump lands on a strap of its own net.
+set bump_pitch 50.0
+set mesh_width 1.6
+set mesh_spacing 4.0
+set rail_strap_pitch 10.8
+
+# SCAN
+set scan_chain_count 16
+set scan_flop_twins {
+  DFFHQNx1_ASAP7_75t_R SDFHx1_ASAP7_75t_R   DFFHQNx2_ASAP7_75t_R SDFHx2_ASAP7_75t_R
+  DFFHQNx3_ASAP7_75t_R SDFHx3_ASAP7_75t_R   DFFHQNx1_ASAP7_75t_L SDFHx1_ASAP7_75t_L
+  DFFHQNx2_ASAP7_75t_L SDFHx2_ASAP7_75t_L   DFFHQNx3_ASAP7_75t_L SDFHx3_ASAP7_75t_L
+  DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
+  DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
+}
+# The TAP controls test, and the test_mode synchronizer must hold still while
+# the chains shift, so both stay out of the chains.
+set scan_excluded {u_tap.* u_test_mode_sync.*}
+set scan_test_mode_flop u_test_mode_sync.second*
+set lockup_latch DLLx1_ASAP7_75t_R
+set scan_out_gate AND2x2_ASAP7_75t_R
+set scan_out_inverter INVx2_ASAP7_75t_R
+
+# PLACEMENT
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
+set place_density 0.62
+set port_buffer BUFx4_ASAP7_75t_R
+
+# ROUTING
+# M1 holds the cells' own pins and rails, so signal routes start on M2.
+set signal_layers M2-M7
+set clock_layers M4-M7
