@@ -1,0 +1,114 @@
+include tools/tools.mk
+ifneq ($(wildcard model/model.mk),)
+include model/model.mk
+endif
+
+BUILD := build
+SYNTH_DIR := $(BUILD)/synth
+FLOW_DIR := $(BUILD)/flow
+EQUIV_DIR := $(BUILD)/equiv
+CHECK_DIR := $(BUILD)/checks
+
+PLATFORM := $(FLOW_HOME)/platforms/asap7
+SLOW_LIBS := $(foreach vt,RVT LVT SLVT,$(sort $(wildcard $(PLATFORM)/lib/NLDM/asap7sc7p5t_*_$(vt)_SS_nldm_2*.lib*)))
+MACRO_LIBS := $(PLATFORM)/lib/NLDM/fakeram_256x128.lib $(PLATFORM)/lib/NLDM/fakeram7_64x256.lib
+EQUIV_LIBS := $(SLOW_LIBS) $(MACRO_LIBS)
+
+RTL := $(shell python3 -c "import json; print(' '.join(json.load(open('design.json'))['files']))")
+SDC := constraints/talc_fcap.sdc
+FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
+PLACED := $(FLOW_DIR)/6_detail_place
+
+.PHONY: synth place equiv early checks picture congestion ci signoff FORCE
+
+# CONTENT STAMPS
+# A stage runs again when the content of its inputs changes, not their dates.
+# The stamp is rewritten only when the sums differ.
+define stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+# SYNTHESIS
+synth: $(SYNTH_DIR)/talc_fcap.v
+
+$(SYNTH_DIR)/inputs: $(RTL) $(SDC) tools/synth.tcl tools/tools.mk FORCE
+	$(stamp)
+
+$(SYNTH_DIR)/talc_fcap.v: $(SYNTH_DIR)/inputs
+	$(call synthesize,$(SYNTH_DIR),$(SDC),$(RTL))
+
+# LAYOUT THROUGH PLACEMENT
+# Each stage starts from the checkpoint of the one before.
+define stage
+$(FLOW_DIR)/$(1).inputs: $(2) flow/$(3).tcl $(FLOW_COMMON) FORCE
+	$$(stamp)
+
+$(FLOW_DIR)/$(1).odb: $(FLOW_DIR)/$(1).inputs
+	$$(call layout,flow/$(3).tcl,$(FLOW_DIR)/$(1).log)
+endef
+
+$(eval $(call stage,1_floorplan,$(SYNTH_DIR)/talc_fcap.v,floorplan))
+$(eval $(call stage,2_pdn,$(FLOW_DIR)/1_floorplan.odb,pdn))
+$(eval $(call stage,3_scan_swap,$(FLOW_DIR)/2_pdn.odb,scan_swap))
+$(eval $(call stage,4_place,$(FLOW_DIR)/3_scan_swap.odb,place))
+$(eval $(call stage,5_scan_stitch,$(FLOW_DIR)/4_place.odb,scan_stitch))
+$(eval $(call stage,6_detail_place,$(FLOW_DIR)/5_scan_stitch.odb,detail_place))
+
+place: $(PLACED).odb
+
+picture: $(PLACED).png
+
+$(PLACED).png: $(PLACED).odb flow/picture.tcl
+	$(call picture,$(PLACED).def,$@)
+
+congestion: $(FLOW_DIR)/congestion.rpt
+
+$(FLOW_DIR)/congestion.rpt: $(PLACED).odb flow/congestion.tcl
+	$(call layout,flow/congestion.tcl,$(FLOW_DIR)/congestion.log)
+
+# EQUIVALENCE
+# The placed and stitched netlist against the RTL, in functional mode.
+equiv: $(EQUIV_DIR)/pass
+
+$(EQUIV_DIR)/inputs: $(PLACED).odb $(RTL) tools/equiv.yaml.in tools/drop_ports.py FORCE
+	$(stamp)
+
+$(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs
+	rm -f $@
+	$(call equivalence,$(EQUIV_DIR)/run,$(PLACED).v,$(RTL))
+	touch $@
+
+# SIGN-OFF
+# The early run holds the constraints and taps of the placed layout.
+early: $(PLACED).odb
+	signoff run signoff/talc_fcap.toml --early $(PLACED).def
+
+sources:
+	signoff run signoff/talc_fcap.toml --only lock,design,bench
+
+checks: $(PLACED).odb
+	@mkdir -p $(CHECK_DIR)
+	$(call layout_check,checks/floorplan_check.tcl,$(CHECK_DIR)/floorplan_check.log)
+
+# The whole flow to GDS and every sign-off check. Stages after placement are
+# not written yet, so this stops at the checks that need them.
+signoff: place
+	signoff run signoff/talc_fcap.toml
+
+# CI
+CI_STEPS := sources place equiv early checks
+
+ci:
+	@passed=0; failed=0; \
+	for step in $(CI_STEPS); do \
+	  echo "== $$step"; \
+	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
+	done; \
+	echo "$$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+clean:
+	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR)
