@@ -31,7 +31,7 @@ define layout_check
 endef
 
 define picture
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) $(PICTURE) -exit -no_splash flow/picture.tcl > $(2:.png=.log) 2>&1
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_PNG=$(2) $(PICTURE) -exit -no_splash flow/picture.tcl > $(2:.png=_picture.log) 2>&1
 endef
 
 # EQUIVALENCE
