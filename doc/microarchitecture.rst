@@ -282,8 +282,10 @@ A SET, NAT, TTL or LEN op adds its change ``S' + ~S`` to each accumulator
 that its bits 8 and 7 select, where ``S`` and ``S'`` are the
 one's-complement sums of the 64 big-endian 16-bit words of the window
 before and after that op (word ``w`` is bytes ``2w`` and ``2w+1``, byte
-``2w`` high), with end-around carry. This equals the sum of ``~m + m'``
-over the words that the op changed. A change that only some checksums must
+``2w`` high), with end-around carry. This is congruent, modulo 0xFFFF, to the sum of
+``~m + m'`` over the words that the op changed, but not always the same 16-bit
+value: an op that changes nothing adds 0xFFFF. The whole-window form is the
+one that the block computes and the one that the reference model follows. A change that only some checksums must
 see, such as the IPv4 header checksum for a NAT that also rewrites a port,
 is given to the others as a precomputed constant in a CSUM operand. After the last slot, each
 accumulator with a target is folded into its target field:
