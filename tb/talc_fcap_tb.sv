@@ -983,9 +983,6 @@ module talc_fcap_tb;
     .rready(s_axil_rready), .errors(checker_errors[7]));
 
   // PACKETS
-  int packet_frame_length = 64;
-  int packet_header_length = -1;
-
   task automatic send_packet_at(input int f, input int frame_length, input int header_length, input int ttl,
                                 input int gap, input longint start);
     window_t w;
@@ -1012,8 +1009,8 @@ module talc_fcap_tb;
 
   task automatic send_packet(input int f, input int gap);
     int length;
-    length = packet_frame_length > 0 ? packet_frame_length : (stim.chance(RNG_TEST, 50) ? 64 : stim.random_range(RNG_TEST, 64, 1518));
-    send_packet_at(f, length, packet_header_length, stim.random_range(RNG_DATA, 0, 255), gap, 0);
+    length = stim.chance(RNG_TEST, 50) ? 64 : stim.random_range(RNG_TEST, 64, 1518);
+    send_packet_at(f, length, -1, stim.random_range(RNG_DATA, 0, 255), gap, 0);
   endtask
 
   // A lone beat, outside any packet
@@ -1029,10 +1026,6 @@ module talc_fcap_tb;
     beat.gap = gap;
     beat.start = 0;
     in_queue.push_back(beat);
-  endtask
-
-  task automatic wait_cycles(input int count);
-    repeat (count) @(posedge clk);
   endtask
 
   function automatic bit traffic_idle();
@@ -1085,7 +1078,7 @@ module talc_fcap_tb;
   endtask
 
   // COUNTERS
-  task automatic check_counters(input string when, input bit exact_resolution);
+  task automatic check_counters(input string when);
     logic [31:0] hits;
     logic [31:0] misses;
     logic [31:0] merges;
@@ -1106,12 +1099,11 @@ module talc_fcap_tb;
       fail($sformatf("%s: CNT_MISS %0d, %0d requests sent", when, misses, model.count_miss));
     if (64'(rx_drops) != model.count_rx_drop)
       fail($sformatf("%s: CNT_RX_DROP %0d, %0d beats dropped", when, rx_drops, model.count_rx_drop));
-    if (64'(drops) < model.count_fill_drop_min || 64'(drops) > model.count_fill_drop_max)
-      fail($sformatf("%s: CNT_FILL_DROP %0d, expected %0d to %0d", when, drops, model.count_fill_drop_min,
-                     model.count_fill_drop_max));
-    if (64'(fills) != model.count_fill && 64'(fills) + 64'(drops) != model.count_fill)
-      fail($sformatf("%s: CNT_FILL %0d, %0d fills accepted (%0d dropped)", when, fills, model.count_fill, drops));
-    if (exact_resolution && 64'(hits) + 64'(misses) + 64'(merges) != model.count_pkt_in)
+    if (64'(drops) != model.count_fill_drop)
+      fail($sformatf("%s: CNT_FILL_DROP %0d, %0d fills dropped", when, drops, model.count_fill_drop));
+    if (64'(fills) != model.count_fill)
+      fail($sformatf("%s: CNT_FILL %0d, %0d fills taken", when, fills, model.count_fill));
+    if (64'(hits) + 64'(misses) + 64'(merges) != model.count_pkt_in)
       fail($sformatf("%s: CNT_HIT %0d + CNT_MISS %0d + CNT_MERGE %0d, %0d packets accepted", when, hits, misses,
                      merges, model.count_pkt_in));
     $display("%s: hit %0d miss %0d merge %0d fill %0d drop %0d rx_drop %0d out %0d", when, hits, misses, merges,

@@ -118,7 +118,7 @@
     foreach (hot[i])
       send_packet_at(hot[i], 64, 42, 64, 0, 0);
     wait_idle(5000, "workload warm-up");
-    check_counters("workload warm-up", 1'b1);
+    check_counters("workload warm-up");
 
     // Steady load
     measured = 3000;
@@ -153,7 +153,7 @@
     foreach (hot[i])
       if (model.flows[hot[i]].requests != 1)
         fail($sformatf("workload: hot flow %0d sent %0d miss requests", hot[i], model.flows[hot[i]].requests));
-    check_counters("workload", 1'b1);
+    check_counters("workload");
   endtask
 
   // LATENCY
@@ -194,7 +194,7 @@
       expect_requests(flows_list[i], 1, "latency");
     $display("hit latency %0d and %0d cycles in the two arrival phases", seen[0], seen[1]);
     $display("FIGURE hit_latency_cycles %0d", worst);
-    check_counters("latency", 1'b1);
+    check_counters("latency");
   endtask
 
   // BACKPRESSURE
@@ -256,7 +256,7 @@
     while (!axil_idle())
       @(posedge clk);
     axil_ready_percent = 100;
-    check_counters("backpressure", 1'b1);
+    check_counters("backpressure");
   endtask
 
   // RESETS
@@ -456,7 +456,7 @@
 
     background_stop = 1'b1;
     wait_idle(20000, "resets");
-    check_counters("resets", 1'b1);
+    check_counters("resets");
   endtask
 
   // MISSES
@@ -536,7 +536,7 @@
     expect_requests(x, 1, "same CRC-32 as a pending key");
     expect_requests(z, 1, "same set as a pending key");
     expect_requests(y, 1, "merged with a pending key");
-    check_counters("misses", 1'b1);
+    check_counters("misses");
   endtask
 
   // FILLS
@@ -661,20 +661,24 @@
       release_all_answers(cycle + 1);
       wait_idle(2000, "dropped fill");
     end
-    check_counters("fills", 1'b1);
+    check_counters("fills");
   endtask
 
   // CONTROL
-  task automatic poll_drain(input int limit);
+  task automatic drain(input int limit);
     logic [31:0] status;
+    longint snapshot;
     int waited;
+    snapshot = cycle;
+    csr_write(REG_CTRL, 32'h8);
     waited = 0;
     while (waited < limit) begin
       read_status(status);
-      if (status[2])
+      if (status[2]) begin
+        model.drain_done(snapshot);
         return;
-      repeat (20) @(posedge clk);
-      waited += 20;
+      end
+      waited += 4;
     end
     fail("drain never done");
   endtask
@@ -684,6 +688,8 @@
     int b_flows [$];
     int mixed [$];
     int g_flows [$];
+    int d_flows [$];
+    longint base;
     int g [5];
     int expired_before;
     int expired_after;
@@ -720,13 +726,11 @@
     load_marker('h68, 2);
     foreach (a_flows[i])
       model.remap_flow(a_flows[i], 'h68);
-    csr_write(REG_CTRL, 32'h8);
-    poll_drain(5000);
+    drain(5000);
     csr_write(REG_CTRL, 32'h2);
     foreach (a_flows[i])
       model.settle_flow(a_flows[i]);
-    csr_write(REG_CTRL, 32'h8);
-    poll_drain(5000);
+    drain(5000);
     // No packet can reach the old record now, so it is reused at once.
     load_marker('h60, 9);
     repeat (500) @(posedge clk);
@@ -746,6 +750,32 @@
     wait_idle(5000, "flush during lookups");
     foreach (b_flows[i])
       expect_requests(b_flows[i], 1, "after a flush");
+
+    // Drain done only once the fills of recorded misses are written, so a
+    // flush right after it clears them.
+    answers_held = 1'b1;
+    base = requests_seen;
+    for (int i = 0; i < 8; i++) begin
+      d_flows.push_back(stim.new_flow(unused_set(), 'h70, 0));
+      send_packet(d_flows[i], 0);
+    end
+    wait_requests_total(base + 8, 2000);
+    fork
+      begin
+        repeat (6) @(posedge clk);
+        answers_held = 1'b0;
+        release_all_answers(cycle + 1);
+      end
+    join_none
+    drain(5000);
+    csr_write(REG_CTRL, 32'h2);
+    wait_idle(2000, "drain and flush");
+    model.clear_request_counts();
+    foreach (d_flows[i])
+      send_packet(d_flows[i], 0);
+    wait_idle(2000, "flushed after a drain");
+    foreach (d_flows[i])
+      expect_requests(d_flows[i], 1, "flushed after a drain");
 
     // Lease against entry age
     for (int i = 0; i < 4; i++)
@@ -800,7 +830,7 @@
     wait_input_drained(5000);
     background_stop = 1'b1;
     wait_idle(5000, "lease during traffic");
-    check_counters("control", 1'b1);
+    check_counters("control");
   endtask
 
   // EPOCH
@@ -899,7 +929,7 @@
     wait_idle(2000, "after the wrap");
     for (int i = 0; i < 4; i++)
       expect_requests(e[i], 1, "after the epoch wrap");
-    check_counters("epoch", 1'b1);
+    check_counters("epoch");
   endtask
 
   // TAP
@@ -1061,7 +1091,7 @@
     start_traffic(flows_list);
     repeat (600) @(posedge clk);
     stop_traffic("tap");
-    check_counters("tap", 1'b1);
+    check_counters("tap");
   endtask
 
   // FRAMING AND REGISTERS
@@ -1082,13 +1112,13 @@
     send_beat(f[0], 1'b1, 0);
     send_packet(f[1], 0);
     wait_idle(2000, "lone last beat");
-    check_counters("lone last beat", 1'b1);
+    check_counters("lone last beat");
 
     // Replaced first beat
     send_beat(f[0], 1'b0, 0);
     send_packet(f[1], 0);
     wait_idle(2000, "replaced first beat");
-    check_counters("replaced first beat", 1'b1);
+    check_counters("replaced first beat");
 
     // Mixed framing
     send_beat(f[2], 1'b0, 3);
@@ -1098,7 +1128,7 @@
     send_beat(f[1], 1'b1, 2);
     send_packet(f[2], 0);
     wait_idle(2000, "mixed framing");
-    check_counters("mixed framing", 1'b1);
+    check_counters("mixed framing");
 
     // Random framing with backpressure
     out_ready_percent = 60;
@@ -1116,7 +1146,7 @@
     end
     wait_idle(5000, "random framing");
     out_ready_percent = 100;
-    check_counters("random framing", 1'b1);
+    check_counters("random framing");
 
     // Registers
     csr_read(REG_ID, value);
@@ -1140,6 +1170,14 @@
     csr_read(REG_LEASE, value);
     csr_write(REG_LEASE, 32'h0);
 
+    // Staging registers keep their words while others are written
+    for (int i = 0; i < 16; i++)
+      csr_write(REG_STAGE0 + 16'(4 * i), stim.random32(RNG_TEST));
+    for (int i = 15; i >= 0; i--) begin
+      csr_write(16'h0200 + 16'(4 * i), stim.random32(RNG_TEST));
+      csr_read(REG_STAGE0 + 16'(4 * i), value);
+    end
+
     // Accesses during rst_n
     #(period_ns * 0.3);
     main_reset_assert();
@@ -1159,7 +1197,7 @@
     send_packet(f[0], 0);
     send_packet(f[1], 0);
     wait_idle(2000, "after rst_n");
-    check_counters("framing", 1'b1);
+    check_counters("framing");
   endtask
 
   // REWRITE
@@ -1230,6 +1268,16 @@
         next_ptr += 2;
     end
 
+    // Checksum targets at every even offset for both accumulators
+    for (int k = 0; k < 64; k++) begin
+      stage_word(stim.target_record(4 * (k % 32) + (k >= 32 ? 2 : 0)));
+      csr_write(REG_COMMIT, 'h80 + k);
+    end
+    stage_word(stim.random_bytes_word(56));
+    csr_write(REG_COMMIT, 'hC0);
+    for (int k = 0; k < 64; k++)
+      flows_list.push_back(stim.new_flow(-1, 'h80 + k, 0));
+
     // Packets of each record
     for (int round = 0; round < 6; round++) begin
       foreach (flows_list[i]) begin
@@ -1245,7 +1293,7 @@
       end
     end
     wait_idle(10000, "rewrite");
-    check_counters("rewrite", 1'b1);
+    check_counters("rewrite");
   endtask
 
   // RUN ONE TEST

@@ -70,10 +70,6 @@ package talc_ref_pkg;
     return ones_fold({16'd0, a} + {16'd0, b});
   endfunction
 
-  function automatic logic [7:0] get_byte(input window_t w, input int i);
-    return w[8*i +: 8];
-  endfunction
-
   function automatic logic [15:0] get_word16(input window_t w, input int i);
     logic [15:0] value;
     value[15:8] = w[8*i +: 8];
@@ -267,6 +263,8 @@ package talc_ref_pkg;
     int requests;
     int age;
     longint last_fill;
+    longint last_request;
+    bit install_pending;
     bit request_due;
   } flow_t;
 
@@ -311,7 +309,6 @@ package talc_ref_pkg;
     bit out_match_a;
     bit out_match_b;
     longint latency_last;
-    longint latency_max;
     int packets_out_total;
     int ipv4_checked;
 
@@ -330,8 +327,7 @@ package talc_ref_pkg;
     longint count_rx_drop;
     longint count_miss;
     longint count_fill;
-    longint count_fill_drop_min;
-    longint count_fill_drop_max;
+    longint count_fill_drop;
 
     function new(int slots);
       this.slots = slots;
@@ -354,7 +350,6 @@ package talc_ref_pkg;
       out_match_a = 1'b0;
       out_match_b = 1'b0;
       latency_last = 0;
-      latency_max = 0;
       packets_out_total = 0;
       ipv4_checked = 0;
       main_reset();
@@ -379,6 +374,8 @@ package talc_ref_pkg;
       f.requests = 0;
       f.age = -1;
       f.last_fill = -1000;
+      f.last_request = -1000;
+      f.install_pending = 1'b0;
       f.request_due = 1'b0;
       flows.push_back(f);
       return flows.size() - 1;
@@ -406,6 +403,14 @@ package talc_ref_pkg;
       flows[f].old_ptr = -1;
     endfunction
 
+    // Drain done: the entries live at the snapshot are free, so their
+    // installs are written.
+    function void drain_done(longint snapshot);
+      foreach (flows[i])
+        if (flows[i].last_request < snapshot && flows[i].outstanding == 0)
+          flows[i].install_pending = 1'b0;
+    endfunction
+
     function void clear_request_counts();
       foreach (flows[i])
         flows[i].requests = 0;
@@ -426,6 +431,7 @@ package talc_ref_pkg;
       flows[f].state = FLOW_CACHED;
       flows[f].age = epoch;
       flows[f].last_fill = now;
+      flows[f].install_pending = 1'b1;
       if (lease > epoch)
         flows[f].state = FLOW_STALE;
       if (present_in_set(set) > 2)
@@ -442,7 +448,7 @@ package talc_ref_pkg;
     // Flush or epoch wrap: flows filled recently may still be installed.
     function void cache_cleared(longint started);
       foreach (flows[i]) begin
-        if (flows[i].last_fill + 64 < started && flows[i].outstanding == 0)
+        if (flows[i].outstanding == 0 && (!flows[i].install_pending || flows[i].last_fill + 64 < started))
           flows[i].state = FLOW_UNCACHED;
         else
           flows[i].state = FLOW_UNKNOWN;
@@ -450,6 +456,15 @@ package talc_ref_pkg;
     endfunction
 
     // RESETS AND LOCK
+    function void clear_counts();
+      count_pkt_in = 0;
+      count_pkt_out = 0;
+      count_rx_drop = 0;
+      count_miss = 0;
+      count_fill = 0;
+      count_fill_drop = 0;
+    endfunction
+
     function void main_reset();
       foreach (tag_live[i]) begin
         tag_live[i] = 1'b0;
@@ -468,13 +483,7 @@ package talc_ref_pkg;
       tested = 1'b0;
       lossy_window = 1'b1;
       lock_window = 1'b0;
-      count_pkt_in = 0;
-      count_pkt_out = 0;
-      count_rx_drop = 0;
-      count_miss = 0;
-      count_fill = 0;
-      count_fill_drop_min = 0;
-      count_fill_drop_max = 0;
+      clear_counts();
     endfunction
 
     // Packets still inside at the end of a main reset are lost.
@@ -490,6 +499,8 @@ package talc_ref_pkg;
       out_mid = 1'b0;
       lossy_window = 1'b0;
       lock_window = 1'b0;
+      // Events at the edge where the reset started are not counted.
+      clear_counts();
       foreach (flows[i])
         flows[i].state = FLOW_UNCACHED;
     endfunction
@@ -607,8 +618,6 @@ package talc_ref_pkg;
         out_match_a = fits_a;
         out_match_b = fits_b;
         latency_last = cycle - p.cycle;
-        if (!p.lossy && latency_last > latency_max)
-          latency_max = latency_last;
       end else begin
         out_mid = 1'b0;
         void'(expected.pop_front());
@@ -689,6 +698,7 @@ package talc_ref_pkg;
       flows[f].outstanding++;
       flows[f].requests++;
       flows[f].request_due = 1'b0;
+      flows[f].last_request = now;
       if (flows[f].state == FLOW_STALE)
         flows[f].state = FLOW_UNKNOWN;
       tag_live[tag] = 1'b1;
@@ -716,8 +726,7 @@ package talc_ref_pkg;
           flows[f].state = FLOW_UNKNOWN;
       end else begin
         // Taken only by an entry that waits for this key, else dropped
-        count_fill_drop_max++;
-        count_fill_drop_min++;
+        count_fill_drop++;
       end
     endfunction
 
