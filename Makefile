@@ -63,10 +63,12 @@ picture: $(PLACED).png
 $(PLACED).png: $(PLACED).odb flow/picture.tcl
 	$(call picture,$(PLACED).def,$@)
 
-congestion: $(FLOW_DIR)/congestion.rpt
+# The global route's congestion table and its overflow stand in the log; a
+# report of crowded places is written only where the route overflows.
+congestion: $(FLOW_DIR)/congestion.log
 
-$(FLOW_DIR)/congestion.rpt: $(PLACED).odb flow/congestion.tcl
-	$(call layout,flow/congestion.tcl,$(FLOW_DIR)/congestion.log)
+$(FLOW_DIR)/congestion.log: $(PLACED).odb flow/congestion.tcl
+	$(call layout,flow/congestion.tcl,$@)
 
 # EQUIVALENCE
 # The placed and stitched netlist against the RTL, in functional mode.

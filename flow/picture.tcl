@@ -6,6 +6,12 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-gui::set_display_controls "Instances/*" visible true
-gui::set_display_controls "Layers/*" visible true
+# The supply grid would hide the cells, so the picture leaves it out.
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    foreach swire [$net getSWires] {
+      odb::dbSWire_destroy $swire
+    }
+  }
+}
 save_image -resolution 0.25 $::env(PICTURE_PNG)
