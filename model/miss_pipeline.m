@@ -3,14 +3,14 @@ const
   ENTRIES: 3;
   KEYS: 3;
   PACKETS: 4;
+  FILL_DEPTH: 2;                -- fill boundary registers
 
 -- RULES UNDER TEST
--- Each switch is 1 in the design. The hazard runs clear one at a time and
--- expect the checker to report the failure that the rule prevents.
-  CONFIRM_FILL_BYPASS: 1;
-  CAM_FILL_BYPASS: 1;
-  CONFIRM_ALL_MATCHES: 1;
+-- Each switch is 1 or 2 in the design. The hazard runs change one at a time
+-- and expect the checker to report the failure that the rule prevents.
+  CONFIRM_REREADS_STATE: 1;
   UPDATE_EXPIRED_IN_PLACE: 1;
+  CANCEL_ON_CHANGE: 1;
   FREE_AFTER_WRITE: 2;          -- cycles from the install write to the free
   USE_EXPIRE: 1;
   USE_FLUSH: 1;
@@ -22,8 +22,10 @@ type
   KeyOrNone: 0..KEYS;           -- 0 means none or an invalid way
   Way: 0..1;
   Count: 0..PACKETS;
+  FillIndex: 0..FILL_DEPTH-1;
+  FillCount: 0..FILL_DEPTH;
   EntryState: enum { FREE, RSVD, ALLOC, SENT, FILLED };
-  EngineStage: enum { IDLE, READ, COMPARE, WRITE, HOLD };
+  EngineStage: enum { IDLE, CHECKED, COMPARE, WRITE };
 
   EntryRecord: record
     state: EntryState;
@@ -34,10 +36,18 @@ type
   WayRecord: record
     key: KeyOrNone;
     expired: boolean;
+    stale: boolean;             -- written by a fill accepted before a flush or lease step
+  end;
+
+  FillRecord: record
+    tag: Entry;
+    key: Key;
+    install: boolean;
   end;
 
   ReadData: array [Way] of KeyOrNone;
   MatchVector: array [Entry] of boolean;
+  FilledVector: array [Entry] of boolean;
 
 -- STATE
 var
@@ -45,6 +55,7 @@ var
   entry: array [Entry] of EntryRecord;
   way: array [Way] of WayRecord;
   mru: Way;
+  mru_update: record valid: boolean; target: Way; overruled: boolean; end;
 
   issue: record valid: boolean; key: Key; end;
   read_stage: record valid: boolean; key: Key; reserved: Entry; end;
@@ -54,39 +65,36 @@ var
     key: Key;
     reserved: Entry;
     hit: KeyOrNone;             -- pointer of the hit line
-    match: MatchVector;         -- live entries with an equal hash
-    fill_key: KeyOrNone;        -- fill accepted in the compare cycle with equal hash
+    match: MatchVector;         -- pending entries with an equal key
+    filled: FilledVector;       -- their FILLED bits in the compare cycle
   end;
 
   request: record valid: boolean; tag: Entry; end;
   pending: array [Entry] of record valid: boolean; key: Key; end;
-  fill_in: record valid: boolean; tag: Entry; key: Key; install: boolean; end;
+  fill_queue: array [FillIndex] of FillRecord;
+  fill_count: FillCount;
 
   engine: record
     stage: EngineStage;
-    tag: Entry;
-    key: Key;
-    install: boolean;
     data: ReadData;
     target: Way;
-    hold: 0..FREE_AFTER_WRITE;
+    cancel: boolean;
   end;
+  free_tag: EntryOrNone;
+  free_hold: 0..FREE_AFTER_WRITE;
 
   injected: Count;
   resolved: Count;
 
 -- HELPERS
-function hash(k: Key): 0..1;
+function pending_state(s: EntryState): boolean;
 begin
-  if k <= 2 then
-    return 0;
-  end;
-  return 1;
+  return s = ALLOC | s = SENT | s = FILLED;
 end;
 
 function live(e: Entry): boolean;
 begin
-  return entry[e].state = ALLOC | entry[e].state = SENT | entry[e].state = FILLED;
+  return pending_state(entry[e].state);
 end;
 
 procedure resolve(pointer: Key; k: Key);
@@ -107,10 +115,15 @@ begin
   end;
 end;
 
-procedure clear_engine();
+procedure pop_fill();
 begin
-  undefine engine;
-  engine.stage := IDLE;
+  for i: FillIndex do
+    if i < FILL_DEPTH - 1 then
+      fill_queue[i] := fill_queue[i + 1];
+    end;
+  end;
+  undefine fill_queue[FILL_DEPTH - 1];
+  fill_count := fill_count - 1;
 end;
 
 -- ONE CLOCK CYCLE
@@ -123,87 +136,168 @@ ruleset new_key: KeyOrNone;
 rule "cycle"
   (new_key = 0 | (!phase_a & !issue.valid & injected < PACKETS))
   & (!req_ready | request.valid)
-  & (answer = ENTRIES | (!fill_in.valid & pending[answer].valid))
+  & (answer = ENTRIES | (fill_count < FILL_DEPTH & pending[answer].valid))
   & (answer != ENTRIES | !answer_install)
-  & (!expire | (USE_EXPIRE = 1 & exists w: Way do way[w].key != 0 & !way[w].expired end))
-  & (!flush | (USE_FLUSH = 1 & exists w: Way do way[w].key != 0 end))
+  & (!expire | (USE_EXPIRE = 1
+                & ((exists w: Way do way[w].key != 0 & !way[w].expired end)
+                   | engine.stage = CHECKED | engine.stage = COMPARE)))
+  & (!flush | (USE_FLUSH = 1
+               & ((exists w: Way do way[w].key != 0 end)
+                  | engine.stage = CHECKED | engine.stage = COMPARE)))
 ==>
 var
   old_entry: array [Entry] of EntryRecord;
   old_way: array [Way] of WayRecord;
   old_request: record valid: boolean; tag: Entry; end;
+  head: FillRecord;
   accepted: boolean;
-  fill_tag: Entry;
-  fill_key: Key;
+  popped: boolean;
   join_tag: EntryOrNone;
   join_key: Key;
   alloc_entry: EntryOrNone;
   alloc_key: Key;
   release_entry: EntryOrNone;
-  free_tag: EntryOrNone;
-  next_confirm: record valid: boolean; key: Key; reserved: Entry; hit: KeyOrNone; match: MatchVector; fill_key: KeyOrNone; end;
-  owner: EntryOrNone;
+  free_now: EntryOrNone;
+  events: array [Entry] of 0..6;
+  next_confirm: record valid: boolean; key: Key; reserved: Entry; hit: KeyOrNone; match: MatchVector; filled: FilledVector; end;
   next_compare: record valid: boolean; key: Key; reserved: Entry; data: ReadData; end;
   next_read: record valid: boolean; key: Key; reserved: Entry; end;
+  next_mru_update: record valid: boolean; target: Way; overruled: boolean; end;
+  owner: EntryOrNone;
+  owner_filled: boolean;
   hit_way: 0..2;
   found: EntryOrNone;
   chosen: Way;
   present: 0..2;
   invalid: 0..2;
+  victim_mru: Way;
+  written: boolean;
 begin
   old_entry := entry;
   old_way := way;
   old_request := request;
+  if fill_count > 0 then
+    head := fill_queue[0];
+  else
+    undefine head;
+  end;
+  accepted := false;
+  popped := false;
+  written := false;
   join_tag := ENTRIES;
   alloc_entry := ENTRIES;
   release_entry := ENTRIES;
-  free_tag := ENTRIES;
+  free_now := ENTRIES;
+  for e: Entry do
+    events[e] := 0;
+  end;
   undefine next_confirm;
   next_confirm.valid := false;
   undefine next_compare;
   next_compare.valid := false;
   undefine next_read;
   next_read.valid := false;
+  undefine next_mru_update;
+  next_mru_update.valid := false;
 
-  -- FILL INTAKE
-  accepted := false;
-  if fill_in.valid & engine.stage = IDLE then
-    assert old_entry[fill_in.tag].state = SENT "fill for an entry that is not SENT";
-    assert old_entry[fill_in.tag].key = fill_in.key "fill key differs from its entry";
+  -- FILL ENGINE
+  -- The check borrows the entry comparators in phase A, so acceptance and
+  -- the key-store read fall in phase B.
+  switch engine.stage
+  case IDLE:
+    if phase_a & fill_count > 0 then
+      assert old_entry[head.tag].state = SENT "fill for an entry that is not SENT";
+      assert old_entry[head.tag].key = head.key "fill key differs from its entry";
+      engine.stage := CHECKED;
+    end;
+  case CHECKED:
+    assert !phase_a "fill accepted in phase A";
     accepted := true;
-    fill_tag := fill_in.tag;
-    fill_key := fill_in.key;
-    engine.stage := READ;
-    engine.tag := fill_in.tag;
-    engine.key := fill_in.key;
-    engine.install := fill_in.install;
-    undefine fill_in;
-    fill_in.valid := false;
+    for w: Way do
+      engine.data[w] := old_way[w].key;
+    end;
+    engine.cancel := false;
+    engine.stage := COMPARE;
+  case COMPARE:
+    present := 2;
+    invalid := 2;
+    for w: Way do
+      if engine.data[w] = head.key & old_way[w].key != 0
+         & (UPDATE_EXPIRED_IN_PLACE = 1 | !old_way[w].expired) then
+        present := w;
+      end;
+    end;
+    for w: Way do
+      if invalid = 2 & old_way[w].key = 0 then
+        invalid := w;
+      end;
+    end;
+    victim_mru := mru;
+    if mru_update.valid & !mru_update.overruled then
+      victim_mru := mru_update.target;
+    end;
+    if present != 2 then
+      chosen := present;
+    elsif invalid != 2 then
+      chosen := invalid;
+    else
+      chosen := 1 - victim_mru;
+    end;
+    engine.target := chosen;
+    engine.stage := WRITE;
+  case WRITE:
+    if head.install & !(CANCEL_ON_CHANGE = 1 & engine.cancel) then
+      way[engine.target].key := head.key;
+      way[engine.target].expired := false;
+      way[engine.target].stale := engine.cancel;
+      mru := engine.target;
+      written := true;
+    end;
+    if FREE_AFTER_WRITE = 1 then
+      free_now := head.tag;
+    else
+      free_tag := head.tag;
+      free_hold := FREE_AFTER_WRITE - 1;
+    end;
+    popped := true;
+    undefine engine;
+    engine.stage := IDLE;
+  end;
+
+  -- A flush or lease step from the accept cycle on cancels the install.
+  if (engine.stage = COMPARE | engine.stage = WRITE) & (flush | expire) then
+    engine.cancel := true;
+  end;
+
+  -- DELAYED FREE
+  if free_tag != ENTRIES & !popped then
+    if free_hold = 1 then
+      free_now := free_tag;
+      free_tag := ENTRIES;
+      free_hold := 0;
+    else
+      free_hold := free_hold - 1;
+    end;
   end;
 
   -- CONFIRM STAGE
   if confirm_stage.valid then
+    assert !accepted "fill accepted in a confirm cycle";
     release_entry := confirm_stage.reserved;
     if confirm_stage.hit != 0 then
       resolve(confirm_stage.hit, confirm_stage.key);
-    elsif CAM_FILL_BYPASS = 1 & confirm_stage.fill_key = confirm_stage.key then
-      resolve(confirm_stage.fill_key, confirm_stage.key);
     else
       owner := ENTRIES;
+      owner_filled := false;
       for e: Entry do
-        if confirm_stage.match[e] then
-          assert old_entry[e].state = ALLOC | old_entry[e].state = SENT | old_entry[e].state = FILLED
-            "hash-matched entry left the table before the confirm";
-          if old_entry[e].key = confirm_stage.key & owner = ENTRIES then
-            owner := e;
-          end;
-          if CONFIRM_ALL_MATCHES = 0 then
-            -- Only the lowest matching entry is compared on the full key.
-            for f: Entry do
-              if f > e then
-                confirm_stage.match[f] := false;
-              end;
-            end;
+        if confirm_stage.match[e] & (CONFIRM_REREADS_STATE = 0 | pending_state(old_entry[e].state)) then
+          assert owner = ENTRIES "two pending entries confirmed for one key";
+          assert old_entry[e].key = confirm_stage.key "confirmed entry changed its key";
+          owner := e;
+          if CONFIRM_REREADS_STATE = 1 then
+            owner_filled := old_entry[e].state = FILLED;
+          else
+            owner_filled := confirm_stage.filled[e];
           end;
         end;
       end;
@@ -211,15 +305,20 @@ begin
         release_entry := ENTRIES;
         alloc_entry := confirm_stage.reserved;
         alloc_key := confirm_stage.key;
-      elsif old_entry[owner].state = FILLED then
+      elsif owner_filled then
         resolve(old_entry[owner].key, confirm_stage.key);
-      elsif CONFIRM_FILL_BYPASS = 1 & accepted & fill_tag = owner then
-        resolve(fill_key, confirm_stage.key);
       else
         join_tag := owner;
         join_key := confirm_stage.key;
       end;
     end;
+  end;
+
+  -- MRU FLOP
+  -- A hit marks its way one cycle after its compare, unless a fill wrote
+  -- the set in the compare cycle.
+  if mru_update.valid & !mru_update.overruled then
+    mru := mru_update.target;
   end;
 
   -- COMPARE STAGE
@@ -236,14 +335,13 @@ begin
     next_confirm.hit := 0;
     if hit_way != 2 then
       next_confirm.hit := compare_stage.data[hit_way];
-      mru := hit_way;
+      next_mru_update.valid := true;
+      next_mru_update.target := hit_way;
+      next_mru_update.overruled := written;
     end;
     for e: Entry do
-      next_confirm.match[e] := live(e) & hash(old_entry[e].key) = hash(compare_stage.key);
-    end;
-    next_confirm.fill_key := 0;
-    if accepted & hash(fill_key) = hash(compare_stage.key) then
-      next_confirm.fill_key := fill_key;
+      next_confirm.match[e] := pending_state(old_entry[e].state) & old_entry[e].key = compare_stage.key;
+      next_confirm.filled[e] := old_entry[e].state = FILLED;
     end;
   end;
 
@@ -272,6 +370,7 @@ begin
     end;
     if found != ENTRIES then
       entry[found].state := RSVD;
+      events[found] := events[found] + 1;
       next_read.valid := true;
       next_read.key := issue.key;
       next_read.reserved := found;
@@ -280,7 +379,7 @@ begin
     end;
   end;
 
-  -- FILL ENGINE
+  -- LEASE AND FLUSH
   if expire then
     for w: Way do
       if way[w].key != 0 then
@@ -288,77 +387,25 @@ begin
       end;
     end;
   end;
-  switch engine.stage
-  case READ:
-    if !accepted & !phase_a then
-      for w: Way do
-        engine.data[w] := old_way[w].key;
-      end;
-      engine.stage := COMPARE;
-    end;
-  case COMPARE:
-    present := 2;
-    invalid := 2;
-    for w: Way do
-      if engine.data[w] = engine.key & old_way[w].key != 0
-         & (UPDATE_EXPIRED_IN_PLACE = 1 | !old_way[w].expired) then
-        present := w;
-      end;
-    end;
-    for w: Way do
-      if invalid = 2 & old_way[w].key = 0 then
-        invalid := w;
-      end;
-    end;
-    if present != 2 then
-      chosen := present;
-    elsif invalid != 2 then
-      chosen := invalid;
-    else
-      chosen := 1 - mru;
-    end;
-    engine.target := chosen;
-    engine.stage := WRITE;
-  case WRITE:
-    if engine.install then
-      way[engine.target].key := engine.key;
-      way[engine.target].expired := false;
-      mru := engine.target;
-    end;
-    if FREE_AFTER_WRITE = 1 then
-      free_tag := engine.tag;
-      clear_engine();
-    else
-      engine.stage := HOLD;
-      engine.hold := FREE_AFTER_WRITE - 1;
-    end;
-  case HOLD:
-    if engine.hold = 1 then
-      free_tag := engine.tag;
-      clear_engine();
-    else
-      engine.hold := engine.hold - 1;
-    end;
-  else
-  end;
   if flush then
     for w: Way do
       way[w].key := 0;
       way[w].expired := false;
+      way[w].stale := false;
     end;
   end;
 
   -- ENTRY UPDATES
-  -- The broadcast uses the waiters registered before this cycle, so a join
-  -- in the same cycle is not resolved by it.
+  -- The broadcast uses the waiters registered before this cycle.
   if accepted then
-    entry[fill_tag].state := FILLED;
+    entry[head.tag].state := FILLED;
+    events[head.tag] := events[head.tag] + 1;
     for k: Key do
-      if k != fill_key then
-        assert entry[fill_tag].waiters[k] = 0 "waiter of another key on a filled entry";
+      if k != head.key then
+        assert entry[head.tag].waiters[k] = 0 "waiter of another key on a filled entry";
       end;
-      resolved := resolved + entry[fill_tag].waiters[k];
-      entry[fill_tag].waiters[k] := 0;
+      resolved := resolved + entry[head.tag].waiters[k];
+      entry[head.tag].waiters[k] := 0;
     end;
   end;
   if join_tag != ENTRIES then
@@ -366,21 +413,25 @@ begin
   end;
   if release_entry != ENTRIES then
     entry[release_entry].state := FREE;
+    events[release_entry] := events[release_entry] + 1;
     undefine entry[release_entry].key;
   end;
   if alloc_entry != ENTRIES then
     entry[alloc_entry].state := ALLOC;
+    events[alloc_entry] := events[alloc_entry] + 1;
     entry[alloc_entry].key := alloc_key;
     entry[alloc_entry].waiters[alloc_key] := 1;
   end;
-  if free_tag != ENTRIES then
-    free_entry(free_tag);
+  if free_now != ENTRIES then
+    free_entry(free_now);
+    events[free_now] := events[free_now] + 1;
   end;
 
   -- MISS REQUESTS
   if old_request.valid & req_ready then
     assert old_entry[old_request.tag].state = ALLOC "request sent for an entry not in ALLOC";
     entry[old_request.tag].state := SENT;
+    events[old_request.tag] := events[old_request.tag] + 1;
     pending[old_request.tag].valid := true;
     pending[old_request.tag].key := old_entry[old_request.tag].key;
     undefine request;
@@ -399,12 +450,19 @@ begin
     end;
   end;
 
+  for e: Entry do
+    assert events[e] <= 1 "two state changes of one entry in a cycle";
+  end;
+
   -- FLOW-TABLE MANAGER
+  if popped then
+    pop_fill();
+  end;
   if answer != ENTRIES then
-    fill_in.valid := true;
-    fill_in.tag := answer;
-    fill_in.key := pending[answer].key;
-    fill_in.install := answer_install;
+    fill_queue[fill_count].tag := answer;
+    fill_queue[fill_count].key := pending[answer].key;
+    fill_queue[fill_count].install := answer_install;
+    fill_count := fill_count + 1;
     undefine pending[answer];
     pending[answer].valid := false;
   end;
@@ -413,6 +471,7 @@ begin
   confirm_stage := next_confirm;
   compare_stage := next_compare;
   read_stage := next_read;
+  mru_update := next_mru_update;
   phase_a := !phase_a;
 end;
 end;
@@ -432,8 +491,11 @@ begin
   for w: Way do
     way[w].key := 0;
     way[w].expired := false;
+    way[w].stale := false;
   end;
   mru := 0;
+  undefine mru_update;
+  mru_update.valid := false;
   undefine issue;
   issue.valid := false;
   undefine read_stage;
@@ -444,10 +506,12 @@ begin
   confirm_stage.valid := false;
   undefine request;
   request.valid := false;
-  undefine fill_in;
-  fill_in.valid := false;
+  undefine fill_queue;
+  fill_count := 0;
   undefine engine;
   engine.stage := IDLE;
+  free_tag := ENTRIES;
+  free_hold := 0;
   injected := 0;
   resolved := 0;
 end;
@@ -471,6 +535,11 @@ invariant "waiters only on entries that will be filled"
   forall e: Entry do
     (entry[e].state != ALLOC & entry[e].state != SENT)
     -> forall k: Key do entry[e].waiters[k] = 0 end
+  end;
+
+invariant "no line installed by a fill accepted before a flush or lease step is live"
+  forall w: Way do
+    !(way[w].key != 0 & !way[w].expired & way[w].stale)
   end;
 
 liveness "every packet resolves"
