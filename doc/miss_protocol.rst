@@ -6,80 +6,89 @@ protocol. A lookup that misses in the two-way cache takes a miss entry, the
 entry sends a miss request, the manager answers with a fill, and the fill
 resolves every packet waiting on the entry and installs the key in the cache.
 Because the lookup pipeline reads the protocol's state in one cycle and writes
-it a few cycles later, we checked it with two Murphi models before writing
-``miss_tracker`` and the miss side of ``flow_lookup``.
+it a few cycles later, we check it with two Murphi models, and the pipeline
+model follows the cycle timing of ``miss_tracker`` and ``flow_lookup``.
 
-This note gives the rules that the RTL must follow, then what the models
-check, what they found and what they leave out. The block plan's miss and fill
-rules stand. The rules below fix the cycle offsets and the cases that the plan
+This note gives the rules that the RTL follows, then what the models check,
+what they found and what they leave out. The block plan's miss and fill rules
+stand. The rules below fix the cycle offsets and the cases that the plan
 leaves open.
 
 Rules for the RTL
 -----------------
 
 Cycles are counted from a lookup's key-store read, called R. R is a phase A
-cycle and is cycle 3 of the hit path, so R+1 is the way compare (cycle 4) and
-R+2 is the confirm (cycle 5). A fill is *accepted* in the cycle X in which the
-miss tracker takes it from the fill port's register and updates the entry.
-W is the cycle of a fill's key-store write.
+cycle and is cycle 3 of the hit path, so R+1 is the way and key compare
+(cycle 4, phase B) and R+2 is the confirm (cycle 5, phase A). A fill is
+*accepted* in the cycle X in which the miss tracker marks its entry FILLED.
+X is always a phase B cycle. W is the cycle of a fill's key-store write.
 
 Lookup side:
 
 1. A lookup is presented in R-1 (phase B). In that cycle it reserves the
    lowest-numbered entry that is FREE in the registered state. When no entry
    is free, ``lk_hold`` keeps it in ``hdr_rx`` until the next phase B cycle.
-   After its read a lookup never stalls, so it always confirms in R+2.
+   The reserved entry takes the lookup's key and hash at the end of R. After
+   its read a lookup never stalls, so it always confirms in R+2.
 2. The valid bits, the lease check and the MRU bit are sampled in R+1, beside
-   the macro outputs. A hit sets MRU in R+1. A fill write in the same cycle
-   sets MRU instead.
-3. The hash CAM in R+1 compares the lookup's hash with every entry in ALLOC,
-   SENT or FILLED, from the registered state, and keeps the result as a match
-   vector. A reserved entry is not in the CAM. The CAM also compares the hash
-   of the fill accepted in R+1 and, on a match, carries that fill's key and
-   pointer to the confirm.
+   the macro outputs. A hit writes its MRU flop in R+2, one cycle after the
+   compare, to keep the write off the macro read path. A fill compare in R+2
+   takes the hit's way directly. When a fill wrote the same set in R+1, the
+   fill's way stays MRU and the hit does not mark.
+3. In R+1 the lookup's full key is compared with the key of every entry in
+   ALLOC, SENT or FILLED, from the registered state, by one comparator per
+   entry, and the result is kept as a match vector. Equal keys have equal
+   hashes, so there is no separate hash compare. A reserved entry is not
+   compared. An entry that the lookup ahead allocated in R is ALLOC in R+1 and
+   is compared. There is no compare with the fill accepted in R+1, because
+   its entry is SENT in R+1 and is in the match vector anyway.
 4. The confirm in R+2 takes the first of these that applies:
 
    * a cache hit resolves with the line's pointer;
-   * a fill accepted in R+1 with an equal key resolves with its pointer;
-   * the full key is compared with every entry in the match vector, not only
-     the first one. At most one is equal. If it is FILLED, or its fill is
-     accepted in R+2, the packet resolves with that pointer. If it is ALLOC or
-     SENT, the packet waits on its tag;
-   * with no equal key, the reserved entry becomes ALLOC with the key and
-     hash, and the packet waits on it.
+   * the match vector is taken with the entry states read again in R+2, and
+     at most one entry remains. If it is FILLED, the packet resolves with its
+     pointer. If it is ALLOC or SENT, the packet waits on its tag;
+   * with no remaining entry, the reserved entry becomes ALLOC with the key
+     and hash, and the packet waits on it.
 
-   The reservation is returned in R+2 in every case but the last. A new ALLOC
-   entry is in the CAM from R+3, which is the CAM cycle of the next lookup.
+   The reservation is returned in R+2 in every case but the last. No fill is
+   accepted in a confirm cycle, since R+2 is phase A. The state read in R+2
+   is what resolves a packet whose compare fell in its entry's X.
 
 Fill side:
 
-5. A fill is accepted only by an entry in SENT whose key equals the echoed
-   key. A fill for an entry in FREE, ALLOC or FILLED, or with another key, is
-   dropped and counted in ``CNT_FILL_DROP``. Such a fill can only come from a
-   request sent before a main reset.
-6. In X the entry becomes FILLED with the pointer, and ``fres`` resolves every
-   slot that was waiting on the tag before X. A packet that confirms in X is
-   not covered by ``fres`` and is resolved by rule 4 instead.
-7. The fill's key-store read is in the first phase B cycle after X, its
-   compare in the next cycle, and its write W two cycles after the read. The
-   way is the valid way that holds the key, even when its age is below the
-   lease, else the lowest invalid way, else the way that is not MRU. The write
-   sets the valid bit, the age and MRU. A flush in the cycle of the write
-   wins, so the new line is invalid.
-8. A fill with install = 0 runs through the same cycles with the write
+5. The head fill is checked in a phase A cycle in which the fill engine is
+   idle. The entry comparators, free of lookups in phase A, compare the
+   echoed key with the key of the fill's tag, and the entry must be SENT. A
+   fill that fails is dropped in the next cycle and counted in
+   ``CNT_FILL_DROP``. Such a fill can only come from a request sent before a
+   main reset.
+6. A fill that passes is accepted in the next cycle, X. The entry becomes
+   FILLED with the pointer, ``fres`` resolves every slot that was waiting on
+   the tag before X, and the fill's key-store read takes the phase B port in
+   X. A packet that confirms after X finds the entry FILLED (rule 4).
+7. The fill's compare is in X+1 (phase A) and its write W in X+2 (phase B).
+   The way is the valid way that holds the key, even when its age is below
+   the lease, else the lowest invalid way, else the way that is not MRU. The
+   write sets the valid bit, the age and MRU. A flush in W wins, so the new
+   line is invalid.
+8. A flush, a ``LEASE`` write or an ``EPOCH`` change in X or X+1 cancels the
+   install write. The waiting packets keep the fill's pointer, and the entry
+   is freed on time.
+9. A fill with install = 0 runs through the same cycles with the write
    disabled, so its entry is freed at the same time as any other.
-9. The entry becomes FREE at the end of W+1, exactly. Every lookup that read
-   before W confirms by W+1, and every packet that joined before X was
-   resolved in X, so no waiter or lookup counter is needed. The fill port
-   takes the next fill from W+2.
+10. The entry becomes FREE at the end of W+1. A lookup that compares in W
+    finds the entry FILLED in its confirm in W+1, and a lookup that reads
+    from W+1 on sees the new line. The fill leaves its boundary register in
+    W, and the next fill can be checked in W+1 and accepted in W+2.
 
 Request side:
 
-10. The lowest-numbered ALLOC entry that is not already in the request
+11. The lowest-numbered ALLOC entry that is not already in the request
     register is loaded when the register is empty or is handed off in that
     cycle. The entry moves to SENT in the handshake cycle. Only ``rst_n``
     withdraws a request.
-11. After a main reset the block can request a tag that the manager still
+12. After a main reset the block can request a tag that the manager still
     holds from before the reset. The manager must answer every request, and
     the block drops whichever answer no longer matches (rule 5). The
     interface specification must say so.
@@ -101,25 +110,30 @@ on their way. A fill that no state expects is an error unless a reset has
 happened, and then the drop rule must hold.
 
 ``miss_pipeline.m`` is the lookup pipeline, the miss tracker and the fill
-engine, one rule firing per clock cycle. Its state holds the phase flop, the
-entries, one set of the key store with valid, expired and MRU flops, the four
-lookup stages, the request register, the manager's pending requests, the fill
-port register and the fill engine. Each cycle chooses its inputs: a new lookup
-and its key, ``miss_req_ready``, which request the manager answers and with
-which install flag, a lease step that expires every valid line, and a flush.
-It has only the stalls and bypasses of the plan: ``lk_hold`` before the read,
-the fill compare in the CAM and in the confirm, and one fill in the engine at a
-time.
+engine at the RTL's cycle timing, one rule firing per clock cycle. Its state
+holds the phase flop, the entries, one set of the key store with valid,
+expired and MRU flops and the pending MRU update of a hit, the four lookup
+stages, the request register, the manager's pending requests, the two fill
+boundary registers, the fill engine with its cancel flag, and the delayed
+free. Each cycle chooses its inputs: a new lookup and its key,
+``miss_req_ready``, which request the manager answers and with which install
+flag, a lease step that expires every valid line, and a flush. The lease step
+and the flush can fall in any cycle with a valid line, and in X and X+1 of a
+fill.
 
 Both models check:
 
 * ownership: no key is held by two live entries, and in the pipeline model no
   key is valid in both ways;
 * data: every packet resolves with the pointer of a fill for its own key, or
-  of the cache line that was valid for it when it was read;
+  of the cache line that was valid for it when it was read. In the pipeline
+  model no line installed by a fill accepted in or before the cycle of a
+  flush or lease step is valid and unexpired after it;
 * order: no entry is freed with a waiter, no waiter sits on an entry that is
   not ALLOC or SENT, and no miss is pending for a key that hits. The pipeline
-  model also checks that a confirm never finds its matched entry gone;
+  model also checks that no entry changes state twice in one cycle, which the
+  RTL's state update assumes, that at most one pending entry remains at a
+  confirm, and that no fill is accepted in phase A;
 * progress: from every reachable state all packets can still resolve (a
   Rumur liveness property), and no state with work left is stuck.
 
@@ -146,43 +160,43 @@ State counts are exact, times are wall clock on four threads.
      - 2 entries, 2 keys, 4 lookups, 2 resets
      - 489,222
      - 2,179,180
-     - 5 s
+     - 6 s
      - no error
    * - ``miss_pipeline``
-     - 3 entries, 3 keys (two with equal hash), 4 lookups, one set
-     - 236,233
-     - 972,292
-     - 28 s
+     - 3 entries, 3 keys, 4 lookups, one set, 2 fill registers
+     - 238,987
+     - 1,326,769
+     - 55 s
      - no error
 
-With 2 entries and 4 lookups the pipeline model has 91,516 states and also
-passes, but it cannot show the multiple hash match below, because a lookup in
-flight always holds one of the two entries. We therefore run it with 3.
+We run the pipeline model with 3 entries, because a lookup in flight always
+holds one of them.
 
-Each rule was then cleared in turn. The hazard runs expect the failure in the
+Each rule was then changed in turn. The hazard runs expect the failure in the
 table, and each one is a case in ``tests/cases/miss_protocol_cases.txt``.
 
 .. list-table::
    :header-rows: 1
 
-   * - Rule cleared
+   * - Rule changed
      - Failure found
      - Case
-   * - fill compare in the confirm (rule 4)
-     - a packet that confirms in the fill's accept cycle joins after ``fres``
-       and is never resolved
+   * - state read again in the confirm (rule 4), taken from R+1 instead
+     - a packet that compares in its entry's X sees SENT, joins the FILLED
+       entry after ``fres`` and is never resolved
      - MP-1
-   * - full-key compare of every hash match (rule 4)
-     - two keys with equal hash are live, a lookup of the second compares
-       only the first and takes a second entry for its key
-     - MP-2
    * - update of an expired copy in place (rule 7)
      - a key that expired in way 0 is installed again in the invalid way 1,
        so both ways hold it
      - MP-3
-   * - free at the end of W+1 (rule 9), freed at the end of W
-     - a lookup that read in W-1 confirms in W+1 against a freed entry
+   * - free at the end of W+1 (rule 10), freed at the end of W
+     - a lookup that compares in W finds the entry gone in W+1 and allocates
+       a second miss for the key just installed
      - MP-4
+   * - cancel of the install (rule 8)
+     - a flush in X+1 clears the set, and the write in W then makes a line
+       from before the flush valid
+     - MP-9
    * - drop of a fill for an entry not in SENT (rule 5)
      - after a reset, a fill from before it arrives for an entry in ALLOC
        with the same key
@@ -191,19 +205,31 @@ table, and each one is a case in ``tests/cases/miss_protocol_cases.txt``.
      - after a reset, a fill from before it resolves a waiter of another key
        with its pointer
      - MP-6
-   * - manager answers repeated tags (rule 11)
+   * - manager answers repeated tags (rule 12)
      - after a reset, a tag is requested while the manager still holds it
      - MP-7
 
-Freeing later than W+1 also fails: with install = 0, a lookup that reads in
-W+1 misses, matches the entry in the CAM in W+2 and finds it freed in W+3.
-This is why rule 9 says "exactly".
+The cancel of rule 8 fails the same way with the flush turned off, through
+the lease step alone. The RTL does not cancel the install yet, so until it
+does, it has the failure of MP-9.
 
-The fill compare in the CAM (rule 3) was also cleared, and the pipeline model
-still passed with the same state count. A fill is only accepted by a SENT
-entry, which the CAM sees anyway, and the entry stays FILLED until W+1. The
-requirements ask for the compare, so it stays, and the RTL must give it the
-priority of rule 4.
+Freeing later than W+1, at the end of W+2, passes (327,676 states, 84 s on two
+threads). A lookup that compares in W+2 finds the entry FILLED, but its
+confirm in W+3 reads the state again, finds it FREE and starts a new miss,
+which is right when the line was not installed. Rule 10 therefore gives the
+earliest safe free, and a later one only costs entries.
+
+Three hazards of the earlier, plan-based model no longer apply, and we
+dropped them:
+
+* the fill compare in the confirm, because no fill is accepted in a confirm
+  cycle, which the model asserts;
+* the fill compare beside the hash CAM, because the RTL has neither. The
+  fill's entry is in the match vector and the confirm reads its FILLED state,
+  which the first hazard above covers;
+* the full-key compare of every hash match, because the RTL compares the full
+  key of every pending entry and keeps no first hash match to stop at. MP-2
+  stays as a directed case of two keys in one set.
 
 The deadlocks of the plan review (a full table with the 17th new flow, and a
 full table with a hash collision) do not occur, because a lookup reserves its
@@ -213,19 +239,25 @@ model fills all 3 entries and keeps lookups coming.
 What the models leave out
 -------------------------
 
-* One set only. The other 255 sets share nothing with it but the fill engine.
+* One set only. The other 255 sets share nothing with it but the fill engine
+  and the entry comparators.
 * 3 entries, 3 keys and 4 lookups, not 16 entries and 64 slots.
-* Hash values are two classes. Keys 1 and 2 share a hash, key 3 does not.
+* Keys stand for their hash, and all 3 keys fall in the one set.
 * The lease is a step that expires every valid line at once, and ages are not
-  modelled. The epoch wrap is a flush.
+  modelled. It stands for an ``EPOCH`` advance and a ``LEASE`` write of the
+  new epoch in one cycle. A ``LEASE`` write that lowers the lease, and a fill
+  accepted between the advance and the ``LEASE`` write, are not modelled.
+  The epoch wrap is a flush.
+* A fill that is still in the fill port's registers at a flush is accepted
+  after it and installs, and the models accept that. Whether such a fill can
+  carry a pointer from before the flush depends on the manager, which the
+  models do not cover.
 * The pointer is a function of the key. A firmware change of a flow's pointer
   is not modelled.
 * The pipeline model has no reset. Resets and stale fills are in the message
-  model only.
-* The port registers, skid buffers and the header-in framing are not
-  modelled. A fill reaches the tracker through one register, and the request
-  register waits on ``miss_req_ready``.
+  model only, so the drop path of rule 5 is not run at cycle timing.
+* The fill port's ready timing, the skid buffers and the header-in framing
+  are not modelled. The manager may fill a boundary register whenever one is
+  empty, and the request register waits on ``miss_req_ready``.
 * Release order, action fetch, the header buffer, CSR commits and the drain
   snapshot are not modelled.
-* The fill engine holds one fill from X to W+1. An engine that overlaps two
-  fills was not checked.
