@@ -92,7 +92,7 @@ sources:
 
 checks: $(PLACED).odb
 	@mkdir -p $(CHECK_DIR)
-	$(call layout_check,checks/floorplan_check.tcl,$(CHECK_DIR)/floorplan_check.log)
+	$(call layout_check,checks/layout_targets.tcl,$(CHECK_DIR)/layout_targets.log)
 
 # The whole flow to GDS and every sign-off check. Stages after placement are
 # not written yet, so this stops at the checks that need them.

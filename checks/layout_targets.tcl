@@ -300,7 +300,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {!$reached} {
     lappend faults "chain $chain does not reach scan_out\[$chain\] through its gate"
   }
-  if {$previous ne "" && [string match *.first* [$previous getName]]} {
+  if {$previous ne "" && [string match $sync_first_stages [$previous getName]]} {
     lappend faults "chain $chain ends on the synchronizer stage [$previous getName]"
   }
   lappend lengths $length

@@ -73,9 +73,12 @@ proc check_supplies {} {
 proc check_macros {} {
   set block [ord::get_db_block]
   set core [$block getCoreArea]
-  set macros [lsearch -all -inline -exact -not [lmap inst [$block getInsts] {
-    expr {[[$inst getMaster] isBlock] ? $inst : ""}
-  }] ""]
+  set macros {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend macros $inst
+    }
+  }
   set faults {}
   foreach inst $macros {
     set box [$inst getBBox]

@@ -50,30 +50,6 @@ proc clock_root {net} {
   }
 }
 
-# A synchronizer's first stage is a flop whose data comes, through buffers
-# only, from a flop on another clock.
-proc first_stage {inst} {
-  set net [[$inst findITerm D] getNet]
-  while {$net ne "NULL"} {
-    set driver [driver_of $net]
-    if {$driver eq "NULL"} {
-      return 0
-    }
-    set source [$driver getInst]
-    set master [[$source getMaster] getName]
-    if {[regexp {^(BUF|INV|HB)} $master]} {
-      set net [[$source findITerm A] getNet]
-      continue
-    }
-    set clock [$source findITerm CLK]
-    if {$clock eq "NULL" || [[$driver getMTerm] getName] ni {Q QN}} {
-      return 0
-    }
-    return [expr {[clock_root [$clock getNet]] ne [clock_root [[$inst findITerm CLK] getNet]]}]
-  }
-  return 0
-}
-
 # FLOPS
 set flops {}
 foreach inst [$block getInsts] {
@@ -86,9 +62,12 @@ set flop_count [llength $flops]
 
 # TEST MODE
 # The synchronized test_mode flop has only QN, so one inverter restores it.
-set test_mode_flop [lindex [lmap inst [$block getInsts] {
-  expr {[string match $scan_test_mode_flop [$inst getName]] ? $inst : [continue]}
-}] 0]
+set test_mode_flop ""
+foreach inst [$block getInsts] {
+  if {[string match $scan_test_mode_flop [$inst getName]]} {
+    set test_mode_flop $inst
+  }
+}
 if {$test_mode_flop eq ""} {
   error "no flop matches $scan_test_mode_flop"
 }
@@ -127,7 +106,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   # No chain may end on a synchronizer's first stage, whose output must feed
   # its second stage alone.
   set tail [expr {[llength $order] - 1}]
-  while {$tail > 0 && [first_stage [lindex $order $tail]]} {
+  while {$tail > 0 && [string match $sync_first_stages [[lindex $order $tail] getName]]} {
     incr tail -1
   }
   set order [concat [lrange $order 0 $tail-1] [lrange $order $tail+1 end] [list [lindex $order $tail]]]

@@ -67,6 +67,7 @@ set scan_flop_twins {
 # the chains shift, so both stay out of the chains.
 set scan_excluded {u_tap.* u_test_mode_sync.*}
 set scan_test_mode_flop u_test_mode_sync.second*
+set sync_first_stages *_sync.first*
 set lockup_latch DLLx1_ASAP7_75t_R
 set scan_out_gate AND2x2_ASAP7_75t_R
 set scan_out_inverter INVx2_ASAP7_75t_R
