@@ -22,11 +22,14 @@ foreach vt {R L SL} {
 read_lef $platform/lef/fakeram_256x128.lef
 read_lef $platform/lef/fakeram7_64x256.lef
 
-# Flops without a scan twin stay out, and so do the kit's narrow cells.
+# Flops without a scan twin stay out, and so do the kit's narrow cells. The
+# flop with asynchronous set and clear stays in: only the reset synchronizers
+# and the TAP use it, and both stay out of the chains.
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFLQ* DHL* DLL*}
 
 # SOURCES
 read_rtl -top talc_fcap {*}$sources
+set_reset_inputs {rst_n lite_rst_n trst_n}
 set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity
