@@ -58,6 +58,8 @@ if {$sdc_mode eq "shift"} {
 if {$sdc_mode in {func mbist}} {
   # Scan enable is low in the functional and MBIST modes.
   set_case_analysis 0 [get_ports scan_en]
+  # The scan inputs reach only SI pins, which carry nothing outside shift.
+  set_case_analysis 0 [get_ports scan_in*]
 }
 
 if {$sdc_mode eq "mbist"} {
