@@ -217,6 +217,7 @@ module talc_fcap_tb;
   longint rx_held_cycle = 0;
   int rx_held_flow = -1;
   longint packets_accepted = 0;
+  longint first_beat_cycle [int];
 
   task automatic header_in_accepted();
     if (ports_closed)
@@ -229,6 +230,7 @@ module talc_fcap_tb;
       rx_held_user = hdr_in_tuser;
       rx_held_cycle = cycle;
       rx_held_flow = in_current.flow;
+      first_beat_cycle[in_current.flow] = cycle;
     end else if (rx_held) begin
       model.now = cycle;
       model.register_packet(rx_held_flow, {hdr_in_tdata, rx_held_data}, rx_held_user[383:320], rx_held_cycle);

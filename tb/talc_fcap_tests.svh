@@ -1,10 +1,4 @@
   // TEST HELPERS
-  longint first_beat_cycle [int];
-
-  always @(posedge clk)
-    if (checks_on && hdr_in_tvalid && hdr_in_tready === 1'b1 && !hdr_in_tlast)
-      first_beat_cycle[in_current.flow] = cycle;
-
   task automatic expect_status(input logic [31:0] mask, input logic [31:0] value, input string when);
     logic [31:0] status;
     read_status(status);
