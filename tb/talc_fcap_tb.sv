@@ -155,6 +155,7 @@ module talc_fcap_tb;
     void'($value$plusargs("seed=%d", seed));
     model = new(SLOTS_IN_USE);
     stim = new(model, seed, SLOTS_IN_USE);
+    void'($value$plusargs("trace_flow=%d", model.trace_flow));
   end
 
   // RESET STATE SEEN BY THE CHECKS
@@ -435,6 +436,8 @@ module talc_fcap_tb;
     logic [15:0] a;
     a = {address[15:2], 2'b00};
     model.now = cycle;
+    if (model.trace_flow >= 0 && model.is_main(a))
+      $display("cycle %0d: write of %08h to %04h", cycle, data, a);
     if (a == REG_CTRL) begin
       if (data[0] && !model.tested)
         ports_closed = 1'b0;

@@ -291,6 +291,7 @@ package talc_ref_pkg;
     int errors;
     int max_errors;
     longint now;
+    int trace_flow;  // events of this flow are printed, -1 for none
 
     word_t action [256];
     bit action_known [256];
@@ -334,6 +335,7 @@ package talc_ref_pkg;
       errors = 0;
       max_errors = 20;
       now = 0;
+      trace_flow = -1;
       next_packet_id = 0;
       foreach (action[i]) begin
         action[i] = '0;
@@ -353,6 +355,12 @@ package talc_ref_pkg;
       packets_out_total = 0;
       ipv4_checked = 0;
       main_reset();
+    endfunction
+
+    function void trace(int f, string event_text);
+      if (f == trace_flow)
+        $display("cycle %0d: flow %0d: %s (state %s, %0d unanswered)", now, f, event_text, flows[f].state.name(),
+                 flows[f].outstanding);
     endfunction
 
     function void fail(string reason);
@@ -543,6 +551,7 @@ package talc_ref_pkg;
       if (!action_known[p.ptr_a] || !action_known[(p.ptr_a + 1) % 256])
         fail($sformatf("packet %0d uses pointer %0d, whose record is not known", p.id, p.ptr_a));
       expected.push_back(p);
+      trace(f, $sformatf("packet %0d taken", p.id));
 
       // A key that is neither valid nor pending must be requested. Shortly
       // after a fill its entry may still resolve the packet.
@@ -686,13 +695,15 @@ package talc_ref_pkg;
         fail("miss request for a key that no packet carried");
         return -1;
       end
+      trace(f, $sformatf("miss request, tag %0d, live %0b", tag, live));
       if (!live)
         return f;
       if (tag_live[tag])
         fail($sformatf("miss request for flow %0d with tag %0d, which flow %0d holds unanswered",
                        f, tag, tag_flow[tag]));
       if (flows[f].state == FLOW_CACHED)
-        fail($sformatf("miss request for flow %0d, which is cached and within the lease", f));
+        fail($sformatf("miss request for flow %0d, which is cached (age %0d, lease %0d, %0d flows on its set)", f,
+                       flows[f].age, lease, present_in_set(flow_set(f))));
       if (flows[f].outstanding > 0)
         fail($sformatf("second miss request for flow %0d while one is unanswered", f));
       flows[f].outstanding++;
@@ -716,6 +727,8 @@ package talc_ref_pkg;
       tag = int'(data[364:361]);
       count_fill++;
       f = find_flow(key);
+      if (f >= 0)
+        trace(f, $sformatf("fill taken, tag %0d, install %0b", tag, install));
       if (tag_live[tag] && tag_flow[tag] == f) begin
         tag_live[tag] = 1'b0;
         flows[f].outstanding--;
