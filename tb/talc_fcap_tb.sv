@@ -452,6 +452,19 @@ module talc_fcap_tb;
     end
   endtask
 
+  // A fill taken shortly before an epoch advance may install after it, with
+  // the new epoch as its age.
+  function automatic void epoch_advanced(input longint started);
+    model.epoch = (model.epoch + 1) % 65536;
+    foreach (model.flows[i])
+      if (model.flows[i].last_fill + 64 >= started)
+        model.flows[i].age = -1;
+    if (model.epoch == 0) begin
+      model.lease = 0;
+      model.cache_cleared(started);
+    end
+  endfunction
+
   task automatic write_effect_done(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                    input logic [1:0] resp, input longint address_cycle, input bit reset_at_address,
                                    input longint started);
@@ -476,18 +489,17 @@ module talc_fcap_tb;
     if (a == REG_CTRL) begin
       if (data[1])
         model.cache_cleared(started);
-      if (data[2]) begin
-        model.epoch = (model.epoch + 1) % 65536;
-        if (model.epoch == 0) begin
-          model.lease = 0;
-          model.cache_cleared(started);
-        end
-      end
+      if (data[2])
+        epoch_advanced(started);
     end else if (a == REG_LEASE) begin
       model.lease = int'(data[15:0]);
       foreach (model.flows[i])
-        if (model.flows[i].age >= 0 && model.flows[i].age < model.lease && model.flows[i].state != FLOW_UNCACHED)
-          model.flows[i].state = FLOW_STALE;
+        if (model.flows[i].state != FLOW_UNCACHED) begin
+          if (model.flows[i].age < 0)
+            model.flows[i].state = FLOW_UNKNOWN;
+          else if (model.flows[i].age < model.lease)
+            model.flows[i].state = FLOW_STALE;
+        end
     end else if (a == REG_COMMIT) begin
       model.commit_done(int'(data[7:0]));
     end else if (a >= REG_STAGE0 && a < REG_STAGE0 + 16'h40) begin

@@ -856,11 +856,7 @@
         responses++;
         if (s_axil_bresp !== RESP_OKAY)
           fail($sformatf("EPOCH_ADVANCE answered %02b", s_axil_bresp));
-        model.epoch = (model.epoch + 1) % 65536;
-        if (model.epoch == 0) begin
-          model.lease = 0;
-          model.cache_cleared(cycle - 16);
-        end
+        epoch_advanced(cycle - 16);
       end
       #(DRIVE_DELAY);
       if (address_taken) begin
