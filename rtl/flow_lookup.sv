@@ -25,6 +25,7 @@ module flow_lookup (
   input  logic [319:0] fill_key,
   input  logic [7:0]   fill_ptr,
   input  logic         fill_install,
+  input  logic         fill_cancel,    // the fill was withdrawn after it was taken
 
   output logic [1:0]   ks_ce,          // per way, three macros each
   output logic [1:0]   ks_we,
@@ -38,6 +39,7 @@ module flow_lookup (
   input  logic         flush,
   input  logic [15:0]  epoch,
   input  logic [15:0]  lease,
+  output logic         withdraw,       // flush, new epoch or new lease in this cycle
 
   output logic         ev_hit,
   output logic         ev_expired
@@ -72,10 +74,32 @@ module flow_lookup (
     end
   end
 
+  // WITHDRAWAL
+  // A flush or a change of the epoch or the lease withdraws the pointers that
+  // firmware has handed out so far, including that of a fill already taken.
+  // Such a fill must not install its key. Each fill carries a flag of the
+  // withdrawals since it was taken, which is checked in its compare cycle,
+  // and a withdrawal in the write cycle itself gates the write.
+  logic [15:0] epoch_q;
+  logic [15:0] lease_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_q <= 16'd0;
+      lease_q <= 16'd0;
+    end else begin
+      epoch_q <= epoch;
+      lease_q <= lease;
+    end
+  end
+
+  assign withdraw = flush | (epoch != epoch_q) | (lease != lease_q);
+
   // FILL STAGES
   logic       fill_compare;
   logic       fill_write;
   logic       fill_way;
+  logic       install_write;   // fill write that no withdrawal has cancelled
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -83,16 +107,18 @@ module flow_lookup (
       fill_write <= 1'b0;
     end else begin
       fill_compare <= fill_start;
-      fill_write <= fill_compare & fill_install;
+      fill_write <= fill_compare & fill_install & ~fill_cancel & ~withdraw;
     end
   end
 
+  assign install_write = fill_write & ~withdraw;
+
   // KEY-STORE PORT
   // Phase A belongs to the lookup read, phase B to the fill read and write.
-  assign ks_ce[0] = look_read | fill_start | (fill_write & ~fill_way);
-  assign ks_ce[1] = look_read | fill_start | (fill_write & fill_way);
-  assign ks_we[0] = fill_write & ~fill_way;
-  assign ks_we[1] = fill_write & fill_way;
+  assign ks_ce[0] = look_read | fill_start | (install_write & ~fill_way);
+  assign ks_ce[1] = look_read | fill_start | (install_write & fill_way);
+  assign ks_we[0] = install_write & ~fill_way;
+  assign ks_we[1] = install_write & fill_way;
   assign ks_addr = look_read ? look_hash[7:0] : fill_set;
   assign ks_wdata = {40'd0, epoch, fill_ptr, fill_key};
 
@@ -157,7 +183,7 @@ module flow_lookup (
       done_slot <= look_slot;
       hit_way <= match1;
       hit_set <= look_hash[7:0];
-      hit_overruled <= fill_write & (fill_set == look_hash[7:0]);
+      hit_overruled <= install_write & (fill_set == look_hash[7:0]);
     end
   end
 
@@ -192,14 +218,14 @@ module flow_lookup (
       if (flush) begin
         valid0 <= '0;
         valid1 <= '0;
-      end else if (fill_write) begin
+      end else if (install_write) begin
         if (fill_way) begin
           valid1[fill_set] <= 1'b1;
         end else begin
           valid0[fill_set] <= 1'b1;
         end
       end
-      if (fill_write) begin
+      if (install_write) begin
         mru[fill_set] <= fill_way;
       end else if (mru_update) begin
         mru[hit_set] <= hit_way;
@@ -214,6 +240,7 @@ module flow_lookup (
       assert (!(look_read && !phase_a));
       assert (!((fill_start || fill_write) && phase_a));
       assert (!((look_compare || fill_compare) && match0 && match1));
+      assert (!(ks_we != 2'b00 && fill_cancel));
     end
   end
 

@@ -31,6 +31,8 @@ module miss_tracker (
   output logic [319:0] fill_key,
   output logic [7:0]   fill_ptr,
   output logic         fill_install,
+  output logic         fill_cancel,
+  input  logic         withdraw,
 
   output logic         miss_req_valid,
   input  logic         miss_req_ready,
@@ -171,9 +173,15 @@ module miss_tracker (
     assign fill_entry_tag[i] = tag_q;
   end
 
+  // Each held fill records whether a withdrawal came after its handshake.
+  // The record starts at the handshake rather than at the acceptance,
+  // because a fill can wait here for several cycles behind another one.
+  logic [1:0]   fill_entry_cancel;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_entry_valid <= '0;
+      fill_entry_cancel <= '0;
       fill_write_index <= 1'b0;
       fill_read_index <= 1'b0;
     end else begin
@@ -182,6 +190,11 @@ module miss_tracker (
           fill_entry_valid[i] <= 1'b1;
         end else if (fill_pop && fill_read_index == i[0]) begin
           fill_entry_valid[i] <= 1'b0;
+        end
+        if (fill_take && fill_write_index == i[0]) begin
+          fill_entry_cancel[i] <= withdraw;
+        end else begin
+          fill_entry_cancel[i] <= fill_entry_cancel[i] | withdraw;
         end
       end
       if (fill_take) begin
@@ -311,6 +324,7 @@ module miss_tracker (
   assign fill_key = head_fill_key;
   assign fill_ptr = fill_pointer;
   assign fill_install = head_fill_install;
+  assign fill_cancel = fill_entry_cancel[fill_read_index];
 
   assign fres_valid = fill_accepted;
   assign fres_tag = fill_tag;

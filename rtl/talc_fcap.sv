@@ -278,6 +278,8 @@ module talc_fcap
   logic [319:0] fill_key;
   logic [7:0]   fill_ptr;
   logic         fill_install;
+  logic         fill_cancel;
+  logic         withdraw;
   logic [1:0]   ks_ce;
   logic [1:0]   ks_we;
   logic [7:0]   ks_addr;
@@ -306,6 +308,7 @@ module talc_fcap
     .fill_key     (fill_key),
     .fill_ptr     (fill_ptr),
     .fill_install (fill_install),
+    .fill_cancel  (fill_cancel),
     .ks_ce        (ks_ce),
     .ks_we        (ks_we),
     .ks_addr      (ks_addr),
@@ -315,6 +318,7 @@ module talc_fcap
     .flush        (flush),
     .epoch        (epoch),
     .lease        (lease),
+    .withdraw     (withdraw),
     .ev_hit       (ev_hit),
     .ev_expired   (ev_expired)
   );
@@ -357,6 +361,8 @@ module talc_fcap
     .fill_key       (fill_key),
     .fill_ptr       (fill_ptr),
     .fill_install   (fill_install),
+    .fill_cancel    (fill_cancel),
+    .withdraw       (withdraw),
     .miss_req_valid (miss_req_valid),
     .miss_req_ready (miss_req_ready),
     .miss_req_data  (miss_req_data),
