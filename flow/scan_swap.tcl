@@ -4,6 +4,7 @@ open_checkpoint 2_pdn
 proc excluded {name} {
   foreach pattern $::scan_excluded {
     if {[string match $pattern $name]} {
+      dict incr ::excluded_by $pattern
       return 1
     }
   }
@@ -19,6 +20,7 @@ set db [ord::get_db]
 set scan_en [$block findNet scan_en]
 set swapped 0
 set kept 0
+set excluded_by {}
 foreach inst [$block getInsts] {
   set at [lsearch -exact $scan_flop_twins [[$inst getMaster] getName]]
   if {$at < 0 || $at % 2} continue
@@ -40,6 +42,11 @@ foreach inst [$block getInsts] {
   incr swapped
 }
 puts "scan flops: $swapped swapped, $kept left out of the chains"
+foreach pattern $scan_excluded {
+  if {![dict exists $excluded_by $pattern]} {
+    error "the scan exclusion $pattern matches no flop"
+  }
+}
 
 global_connect
 check_supplies
