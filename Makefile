@@ -100,13 +100,29 @@ signoff: place
 	signoff run signoff/talc_fcap.toml
 
 # CI
-CI_STEPS := sources place equiv early checks
+# The bench runs beside the layout. Once placement is done, the equivalence
+# check, the early sign-off run and the layout check run side by side, with
+# the placed database taken as it is. Each step logs to build/ci, and the
+# logs are shown in order at the end.
+CI_LOG := $(BUILD)/ci
+ci_step = $(MAKE) --no-print-directory $(2) $(1) > $(CI_LOG)/$(1).log 2>&1; echo $$? > $(CI_LOG)/$(1).status
+ci_placed = -o $(PLACED).odb
 
 ci:
-	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
+	@rm -rf $(CI_LOG) && mkdir -p $(CI_LOG)
+	@( $(call ci_step,sources) ) & \
+	$(call ci_step,place); \
+	if [ "$$(cat $(CI_LOG)/place.status)" = 0 ]; then \
+	  ( $(call ci_step,equiv,$(ci_placed)) ) & \
+	  ( $(call ci_step,early,$(ci_placed)) ) & \
+	  ( $(call ci_step,checks,$(ci_placed)) ) & \
+	fi; \
+	wait; \
+	passed=0; failed=0; \
+	for step in sources place equiv early checks; do \
 	  echo "== $$step"; \
-	  if $(MAKE) --no-print-directory $$step; then passed=$$((passed + 1)); \
+	  if [ -f $(CI_LOG)/$$step.log ]; then tail -40 $(CI_LOG)/$$step.log; fi; \
+	  if [ "$$(cat $(CI_LOG)/$$step.status 2>/dev/null)" = 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); echo "FAILED: $$step"; fi; \
 	done; \
 	echo "$$passed passed, $$failed failed"; \

@@ -62,6 +62,7 @@
     "top": "talc_fcap_tb",
     "files": [
       "tb/talc_ref_pkg.sv",
+      "tb/talc_stim_pkg.sv",
       "tb/stream_checker.sv",
       "tb/axil_checker.sv",
       "tb/talc_fcap_tb.sv"
