@@ -1,6 +1,10 @@
 include tools/tools.mk
+.DEFAULT_GOAL := place
 ifneq ($(wildcard model/model.mk),)
 include model/model.mk
+endif
+ifneq ($(wildcard checks/checks.mk),)
+include checks/checks.mk
 endif
 
 BUILD := build
