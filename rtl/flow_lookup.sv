@@ -93,7 +93,7 @@ module flow_lookup (
     end
   end
 
-  assign withdraw = flush | (epoch != epoch_q) | (lease != lease_q);
+  assign withdraw = flush | (epoch != epoch_q);
 
   // FILL STAGES
   logic       fill_compare;
