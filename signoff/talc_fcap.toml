@@ -41,12 +41,33 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the clk tree to the clk_lite tree"
 
+# UNREAD INPUTS
+[[allow]]
+what = "unread_input"
+names = [
+  "fill_data[320]", "fill_data[321]", "fill_data[322]", "fill_data[323]", "fill_data[324]", "fill_data[325]",
+  "fill_data[326]", "fill_data[327]", "fill_data[328]", "fill_data[329]", "fill_data[330]", "fill_data[331]",
+  "fill_data[332]", "fill_data[333]", "fill_data[334]", "fill_data[335]", "fill_data[336]", "fill_data[337]",
+  "fill_data[338]", "fill_data[339]", "fill_data[340]", "fill_data[341]", "fill_data[342]", "fill_data[343]",
+  "fill_data[344]", "fill_data[345]", "fill_data[346]", "fill_data[347]", "fill_data[348]", "fill_data[349]",
+  "fill_data[350]", "fill_data[351]", "fill_data[365]", "fill_data[366]", "fill_data[367]", "fill_data[368]",
+  "fill_data[369]", "fill_data[370]", "fill_data[371]", "fill_data[372]", "fill_data[373]", "fill_data[374]",
+  "fill_data[375]", "fill_data[376]", "fill_data[377]", "fill_data[378]", "fill_data[379]", "fill_data[380]",
+  "fill_data[381]", "fill_data[382]", "fill_data[383]",
+]
+reason = "the fill's echoed hash is not needed once its key is compared, and bits 383 to 365 are not used by the fill format"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axil_awaddr[0]", "s_axil_awaddr[1]", "s_axil_araddr[0]", "s_axil_araddr[1]"]
+reason = "the register map ignores the byte address within a 32-bit register"
+
 # CROSSINGS
 [[crossing]]
 scheme = "synchroniser"
-from = ["u_tap.test_mode*", "u_tap.bist_enable*"]
-to = ["u_test_mode_sync.first*", "u_mbist.u_enable_sync.first*"]
-reason = "TAP levels enter the main clock through two-flop synchronizers"
+from = ["u_tap.bist_enable*"]
+to = ["u_mbist.u_enable_sync.first*"]
+reason = "the BIST start enters the main clock through a two-flop synchronizer"
 
 [[crossing]]
 scheme = "static"
@@ -57,7 +78,8 @@ reason = "test_mode selects the macro wrappers' test paths and stands still thro
 scheme = "synchroniser"
 from = ["u_mbist.done_q*"]
 to = ["u_tap.u_done_sync.first*"]
-reason = "BIST done enters the TAP clock through a two-flop synchronizer"
+gated_by = ["u_tap.state*"]
+reason = "BIST done enters the TAP clock through a two-flop synchronizer, which Test-Logic-Reset clears"
 
 [[crossing]]
 scheme = "qualified"
