@@ -179,20 +179,24 @@ A flow's action changes by a new record at a new pointer, which the
 flow-table manager gives in its next fill for that flow. The old record may
 be rewritten only once no cached flow and no packet can still reach it:
 
-#. Stop the flow-table manager from sending fills that carry the old
-   pointer.
+#. Withdraw the flow in the flow-table manager. It sends no more fills
+   that carry the old pointer, and every such fill that it has already
+   offered on the fill port has been taken.
+#. Write ``CTRL.FLUSH``. Or write ``CTRL`` with EPOCH_ADVANCE, then write
+   ``LEASE`` with the new epoch.
 #. Write ``CTRL.DRAIN`` and read ``STATUS`` until bit 2 (drain done) is 1.
-   Every fill that carried the old pointer has now been installed.
-#. Write ``CTRL.FLUSH``, or expire the flows with EPOCH_ADVANCE and
-   ``LEASE`` as below.
-#. Write ``CTRL.DRAIN`` again and wait for drain done. No packet in the
-   block now uses the old pointer.
+   No packet in the block now uses the old pointer.
 #. Stage and commit the new words at the old pointer.
 
-Step 2 is needed because a fill taken before the flush can still write its
-key after it, which would make the withdrawn flow valid again. A flush or a
-lease move withdraws every cached flow, and each then misses once, so
-firmware collects record changes and withdraws them together.
+A flush or an epoch advance also cancels the cache write of every fill
+that the block took up to the ``CTRL`` write's handshake. A fill with the
+old pointer therefore cannot make the flow valid again after step 2, and
+no drain is needed ahead of it. A ``LEASE`` write alone cancels no fill,
+because a line keeps the epoch of its write as its age. The epoch is
+therefore advanced before the lease is raised.
+
+A flush or a lease move withdraws every cached flow, and each then misses
+once, so firmware collects record changes and withdraws them together.
 
 Lease and epoch
 ~~~~~~~~~~~~~~~

@@ -333,8 +333,10 @@ and ``fill_ready`` are both 1, and each one taken adds one to ``CNT_FILL``.
   and the current epoch as its age. The set is the one of the request's
   hash, and the echoed hash is not checked. The key's own way is used if
   the set holds it (an expired copy too), else the lower invalid way, else
-  the way that is not most recently used. A flush in the cycle of that
-  write wins, and the key is then not valid.
+  the way that is not most recently used. A FLUSH or EPOCH_ADVANCE write
+  that takes effect after the fill was taken cancels the write into the
+  cache, and the waiting packets are still resolved with the pointer (see
+  Flush, epoch and lease against lookup).
 - With install = 0, the waiting packets are resolved with the pointer and
   nothing is written into the cache. The next packet of that key misses
   again.
@@ -765,11 +767,26 @@ At the ports, a packet whose beat 0 is taken after the B response of the
 FLUSH write hits no key installed before the flush. For a packet already
 in the block, a hit or a miss is allowed.
 
-A fill taken before a flush may write its key after the flush. That key is
-then valid again, with the pointer that the fill carried. The same holds
-for a fill that installs after EPOCH_ADVANCE and LEASE writes, since the
-age written is the epoch at the write. The Integration notes give the
-sequence that covers this.
+A flush or an epoch advance also withdraws the fills that the block has
+taken but not yet written into the cache. Take a ``CTRL`` write with FLUSH
+or EPOCH_ADVANCE set, and call the later of its AW and W handshakes the
+write's handshake. At the ports:
+
+- After the write's B response, no fill taken at or before the write's
+  handshake is valid in the cache with the new epoch as its age. After a
+  FLUSH such a fill has left no valid line. After an EPOCH_ADVANCE the line
+  that it wrote, if any, holds the old epoch as its age, so a ``LEASE``
+  write of the new epoch expires it.
+- A fill taken after the B response is installed as usual.
+- For a fill taken between the handshake and the B response, either outcome
+  is allowed.
+
+A fill whose write is cancelled still resolves its waiting packets with its
+pointer, and a later packet of its key misses and requests it again. A
+``LEASE`` write withdraws no fill. The age of a line is the epoch at its
+write, so the lease judges a line written just before a ``LEASE`` write and
+one written just after it alike. The Integration notes give the sequence
+that retires an action record.
 
 BIST against traffic
 ~~~~~~~~~~~~~~~~~~~~

@@ -72,9 +72,15 @@ Fill side:
    the lease, else the lowest invalid way, else the way that is not MRU. The
    write sets the valid bit, the age and MRU. A flush in W wins, so the new
    line is invalid.
-8. A flush, a ``LEASE`` write or an ``EPOCH`` change in X or X+1 cancels the
-   install write. The waiting packets keep the fill's pointer, and the entry
-   is freed on time.
+8. A flush or a change of the epoch cancels the install write of every fill
+   that it meets from the fill's handshake on the fill port through W. Each
+   fill held in the fill boundary registers carries a cancel flag, set by a
+   flush or an epoch change in its handshake cycle or any later cycle, and
+   checked in X+1. A flush or an epoch change in X+1 or in W gates the write
+   directly. The waiting packets keep the fill's pointer, and the entry is
+   freed on time. A ``LEASE`` write cancels nothing. The age written is the
+   epoch, so the lease judges a line written just before the ``LEASE`` write
+   and one written just after it alike.
 9. A fill with install = 0 runs through the same cycles with the write
    disabled, so its entry is freed at the same time as any other.
 10. The entry becomes FREE at the end of W+1. A lookup that compares in W
@@ -117,9 +123,10 @@ stages, the request register, the manager's pending requests, the two fill
 boundary registers, the fill engine with its cancel flag, and the delayed
 free. Each cycle chooses its inputs: a new lookup and its key,
 ``miss_req_ready``, which request the manager answers and with which install
-flag, a lease step that expires every valid line, and a flush. The lease step
-and the flush can fall in any cycle with a valid line, and in X and X+1 of a
-fill.
+flag, an expiry step (the model's lease step) that expires every valid line,
+and a flush. The expiry step and the flush can fall in any cycle with a valid
+line, and in X and X+1 of a fill. From X on, either one sets the fill
+engine's cancel flag, as a flush or an epoch change does in the RTL.
 
 Both models check:
 
@@ -128,7 +135,7 @@ Both models check:
 * data: every packet resolves with the pointer of a fill for its own key, or
   of the cache line that was valid for it when it was read. In the pipeline
   model no line installed by a fill accepted in or before the cycle of a
-  flush or lease step is valid and unexpired after it;
+  flush or expiry step is valid and unexpired after it;
 * order: no entry is freed with a waiter, no waiter sits on an entry that is
   not ALLOC or SENT, and no miss is pending for a key that hits. The pipeline
   model also checks that no entry changes state twice in one cycle, which the
@@ -210,8 +217,10 @@ table, and each one is a case in ``tests/cases/miss_protocol_cases.txt``.
      - MP-7
 
 The cancel of rule 8 fails the same way with the flush turned off, through
-the lease step alone. The RTL does not cancel the install yet, so until it
-does, it has the failure of MP-9.
+the expiry step alone. The RTL cancels from the fill's handshake on, which
+is earlier than the model's flag. The fills run of the testbench checks the
+whole span at the ports, with a fill taken at every cycle from 4 before to 12
+after the start of a FLUSH and of an EPOCH_ADVANCE write.
 
 Freeing later than W+1, at the end of W+2, passes (327,676 states, 84 s on two
 threads). A lookup that compares in W+2 finds the entry FILLED, but its
@@ -243,15 +252,16 @@ What the models leave out
   and the entry comparators.
 * 3 entries, 3 keys and 4 lookups, not 16 entries and 64 slots.
 * Keys stand for their hash, and all 3 keys fall in the one set.
-* The lease is a step that expires every valid line at once, and ages are not
-  modelled. It stands for an ``EPOCH`` advance and a ``LEASE`` write of the
-  new epoch in one cycle. A ``LEASE`` write that lowers the lease, and a fill
-  accepted between the advance and the ``LEASE`` write, are not modelled.
-  The epoch wrap is a flush.
-* A fill that is still in the fill port's registers at a flush is accepted
-  after it and installs, and the models accept that. Whether such a fill can
-  carry a pointer from before the flush depends on the manager, which the
-  models do not cover.
+* The expiry step expires every valid line at once, and ages are not
+  modelled. It stands for an EPOCH_ADVANCE and a ``LEASE`` write of the new
+  epoch in one cycle, and its cancel is that of the epoch change. A
+  ``LEASE`` write alone, which cancels nothing, a ``LEASE`` write that lowers
+  the lease, and a fill accepted between the advance and the ``LEASE`` write
+  are not modelled. The epoch wrap is a flush.
+* The cancel flag is set from X on. A fill that is still in the fill
+  boundary registers at a flush or an expiry step is accepted after it and
+  installs, and the models accept that. The RTL cancels such a fill too,
+  and only the testbench checks that span.
 * The pointer is a function of the key. A firmware change of a flow's pointer
   is not modelled.
 * The pipeline model has no reset. Resets and stale fills are in the message
