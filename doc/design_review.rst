@@ -5,7 +5,8 @@ The plan was reviewed against the requirements before design work, by
 readers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. Rows 1 to 15 come from that
 review. Rows 16 to 21 come from the second review, of the unit contract in
-the Microarchitecture notes, whose fixes are now in that contract.
+the Microarchitecture notes, whose fixes are now in that contract. Row 22
+was found after the RTL was written.
 
 Severity is *blocker* (the block fails its function or rate), *major*
 (a case that the block must handle fails, or a budget is broken) or
@@ -231,3 +232,26 @@ Severity is *blocker* (the block fails its function or rate), *major*
        0, and the dropped beat is counted in ``CNT_RX_DROP``.
      - framing run (a beat 0 replaced by a new one, lone last beats,
        random framing with backpressure)
+   * - 22
+     - A fill is taken, and firmware writes FLUSH, or EPOCH_ADVANCE and then
+       ``LEASE`` with the new epoch, before the fill's key-store write. The
+       write then makes the key valid again with the old action pointer and
+       the new epoch as its age, so a flow that firmware has just withdrawn
+       hits again, and a drain started after the withdrawal does not cover
+       it.
+     - major
+     - Each fill held in the miss tracker carries a cancel flag from its
+       handshake on the fill port, set by a flush or a change of the epoch.
+       The key-store write of a cancelled fill is suppressed, and so is one
+       that meets a flush or an epoch change in its write cycle. The entry
+       still becomes FILLED, its waiters resolve with the fill's pointer and
+       it is freed on time. A ``LEASE`` write cancels nothing, because a
+       line's age is the epoch at its write. The drain that row 17 put ahead
+       of the withdrawal is no longer needed.
+     - fills run (a fill taken at every cycle from 4 before to 12 after the
+       start of a FLUSH and of an EPOCH_ADVANCE write, in both ``clk_lite``
+       phases, alone and one cycle behind another fill, and the flow's next
+       packet must miss when the fill was taken up to the write's
+       handshake); control run (a record replaced with
+       the withdrawal, flush and drain sequence); miss-pipeline model, case
+       MP-9
