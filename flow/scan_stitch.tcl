@@ -111,13 +111,14 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set order [concat [lrange $order 0 $tail-1] [lrange $order $tail+1 end] [list [lindex $order $tail]]]
 
-  # Scan input
-  set net [[$block findBTerm scan_in\[$chain\]] getNet]
-  foreach iterm [$net getITerms] {
-    if {[[$iterm getMTerm] getName] eq "A"} {
-      set net [output_net [$iterm getInst] Y]
-    }
-  }
+  # Scan input, through a port buffer at the pin
+  set port [$block findBTerm scan_in\[$chain\]]
+  set buffer [odb::dbInst_create $block [$db findMaster $port_buffer] scan_in_buffer_$chain]
+  [$buffer findITerm A] connect [$port getNet]
+  set net [output_net $buffer Y]
+  set box [[lindex [$port getBPins] 0] getBBox]
+  set core [$block getCoreArea]
+  place_near $buffer [$core xMin] [expr {min(max([$box yMin], [$core yMin]), [$core yMax] - 1000)}]
 
   set previous ""
   set position 0
