@@ -442,9 +442,7 @@ module talc_fcap_tb;
       if (data[0] && !model.tested)
         ports_closed = 1'b0;
       if (data[1] || data[2])
-        foreach (model.flows[i])
-          if (model.flows[i].state != FLOW_UNCACHED)
-            model.flows[i].state = FLOW_UNKNOWN;
+        model.withdrawal_started(data[1] || model.epoch == 65535);
     end else if (a == REG_LEASE) begin
       foreach (model.flows[i])
         if (model.flows[i].state == FLOW_CACHED && model.flows[i].age < int'(data[15:0]))
@@ -452,22 +450,14 @@ module talc_fcap_tb;
     end
   endtask
 
-  // A fill taken shortly before an epoch advance may install after it, with
-  // the new epoch as its age.
-  function automatic void epoch_advanced(input longint started);
-    model.epoch = (model.epoch + 1) % 65536;
-    foreach (model.flows[i])
-      if (model.flows[i].last_fill + 64 >= started)
-        model.flows[i].age = -1;
-    if (model.epoch == 0) begin
-      model.lease = 0;
-      model.cache_cleared(started);
-    end
-  endfunction
+  // Cycles of the last FLUSH or EPOCH_ADVANCE write
+  longint withdraw_start_cycle = -1000;
+  longint withdraw_handshake_cycle = -1000;
+  longint withdraw_response_cycle = -1000;
 
   task automatic write_effect_done(input logic [15:0] address, input logic [31:0] data, input logic [3:0] strobe,
                                    input logic [1:0] resp, input longint address_cycle, input bit reset_at_address,
-                                   input longint started);
+                                   input longint handshake);
     logic [15:0] a;
     a = {address[15:2], 2'b00};
     model.now = cycle;
@@ -488,9 +478,9 @@ module talc_fcap_tb;
       fail($sformatf("write to %04h answered OKAY though its address came in a main reset", address));
     if (a == REG_CTRL) begin
       if (data[1])
-        model.cache_cleared(started);
+        model.cache_cleared(handshake);
       if (data[2])
-        epoch_advanced(started);
+        model.epoch_advanced(handshake);
     end else if (a == REG_LEASE) begin
       model.lease = int'(data[15:0]);
       foreach (model.flows[i])
@@ -517,7 +507,11 @@ module talc_fcap_tb;
     int w_delay;
     longint started;
     longint address_cycle;
+    longint data_cycle;
+    longint handshake;
+    longint response_cycle;
     bit reset_at_address;
+    bit withdrawal;
     resp = 2'bxx;
     w_delay = axil_w_delay_max > 0 ? stim.random_range(RNG_LITE, 0, axil_w_delay_max) : 0;
     if (axil_w_delay_fixed >= 0)
@@ -535,7 +529,10 @@ module talc_fcap_tb;
     data_done = 1'b0;
     lite_abort = 1'b0;
     address_cycle = 0;
+    data_cycle = 0;
+    response_cycle = 0;
     reset_at_address = 1'b0;
+    withdrawal = {request.address[15:2], 2'b00} == REG_CTRL && (request.data[1] || request.data[2]);
     while (!(address_done && data_done) && !lite_abort) begin
       @(posedge clk_lite);
       if (!lite_rst_n) begin
@@ -549,6 +546,8 @@ module talc_fcap_tb;
           address_cycle = cycle;
           reset_at_address = !rst_n;
         end
+        if (data_taken)
+          data_cycle = cycle;
         #(DRIVE_DELAY);
         if (address_taken) begin
           address_done = 1'b1;
@@ -575,6 +574,7 @@ module talc_fcap_tb;
         lite_abort = 1'b1;
       end else if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
         resp = s_axil_bresp;
+        response_cycle = cycle;
         #(DRIVE_DELAY);
         break;
       end else begin
@@ -586,8 +586,16 @@ module talc_fcap_tb;
     s_axil_awvalid = 1'b0;
     s_axil_wvalid = 1'b0;
     s_axil_bready = 1'b0;
+    handshake = address_cycle > data_cycle ? address_cycle : data_cycle;
     if (!lite_abort)
-      write_effect_done(request.address, request.data, request.strobe, resp, address_cycle, reset_at_address, started);
+      write_effect_done(request.address, request.data, request.strobe, resp, address_cycle, reset_at_address,
+                        handshake);
+    if (withdrawal) begin
+      model.withdrawal_ended();
+      withdraw_start_cycle = started;
+      withdraw_handshake_cycle = handshake;
+      withdraw_response_cycle = response_cycle;
+    end
   endtask
 
   task automatic axil_read_transfer(input axil_request_t request, output logic [31:0] data, output logic [1:0] resp);

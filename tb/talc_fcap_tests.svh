@@ -655,23 +655,99 @@
       release_all_answers(cycle + 1);
       wait_idle(2000, "dropped fill");
     end
+
+    // Fill around a FLUSH or EPOCH_ADVANCE write
+    // The write starts in both clk_lite phases, and the fill is taken from 4
+    // cycles before its start to 12 after, alone or one cycle behind the fill
+    // of another flow, which makes it wait in the block. A fill taken up to
+    // the write's handshake must leave no line of the new epoch, so the
+    // flow's next packet misses. One taken after the B response installs.
+    for (int kind = 0; kind < 2; kind++) begin
+      string name;
+      int early;
+      int overlap;
+      int late;
+      bit covered [int];
+      name = kind == 0 ? "FLUSH" : "EPOCH_ADVANCE";
+      early = 0;
+      overlap = 0;
+      late = 0;
+      for (int step = 0; step < 4; step++) begin
+        for (int offset = -4; offset <= 12; offset++) begin
+          int parity;
+          int f;
+          int lead;
+          longint start;
+          longint taken;
+          parity = step % 2;
+          f = stim.new_flow(-1, pointers[(offset + 4) % 8], 0);
+          answers_held = 1'b1;
+          send_packet(f, 0);
+          if (step >= 2) begin
+            lead = stim.new_flow(other_set(model.flow_set(f)), pointers[(offset + 5) % 8], 0);
+            send_packet(lead, 0);
+            wait_request(lead, 300);
+          end
+          wait_request(f, 300);
+          start = cycle + 12;
+          if (start % 2 != longint'(parity))
+            start++;
+          void'(release_answer(f, start + longint'(offset)));
+          if (step >= 2)
+            void'(release_answer(lead, start + longint'(offset) - 1));
+          answers_held = 1'b0;
+          while (cycle < start - 1)
+            @(posedge clk);
+          csr_write(REG_CTRL, kind == 0 ? 32'h2 : 32'h4);
+          if (kind == 1)
+            csr_write(REG_LEASE, 32'(model.epoch));
+          wait_idle(2000, "withdrawal around a fill");
+          taken = fill_accept_cycle[f];
+          if (step < 2 || fill_accept_cycle[lead] == taken - 1)
+            covered[200 * (step / 2) + 100 * int'(withdraw_start_cycle % 2)
+                    + int'(taken - withdraw_start_cycle)] = 1'b1;
+
+          // Past the window in which the fill's entry may still resolve it
+          while (cycle <= taken + 64)
+            @(posedge clk);
+          send_packet(f, 0);
+          wait_idle(2000, "withdrawal around a fill");
+          if (taken <= withdraw_handshake_cycle) begin
+            early++;
+            expect_requests(f, 2, $sformatf("fill taken %0d cycles before the handshake of %s",
+                                            withdraw_handshake_cycle - taken, name));
+          end else if (taken > withdraw_response_cycle) begin
+            late++;
+            expect_requests(f, 1, $sformatf("fill taken %0d cycles after the response to %s",
+                                            taken - withdraw_response_cycle, name));
+          end else begin
+            overlap++;
+          end
+        end
+      end
+      for (int step = 0; step < 4; step++)
+        for (int offset = -4; offset <= 12; offset++)
+          if (!covered.exists(100 * step + offset))
+            fail($sformatf("no fill landed %0d cycles from the start of %s in phase %0d%s", offset, name, step % 2,
+                           step >= 2 ? " behind another fill" : ""));
+      $display("%s: %0d fills taken up to the handshake, %0d before the response, %0d after it", name, early,
+               overlap, late);
+      if (early == 0 || overlap == 0 || late == 0)
+        fail($sformatf("%s: no fill in one of the three spans", name));
+    end
     check_counters("fills");
   endtask
 
   // CONTROL
   task automatic drain(input int limit);
     logic [31:0] status;
-    longint snapshot;
     int waited;
-    snapshot = cycle;
     csr_write(REG_CTRL, 32'h8);
     waited = 0;
     while (waited < limit) begin
       read_status(status);
-      if (status[2]) begin
-        model.drain_done(snapshot);
+      if (status[2])
         return;
-      end
       waited += 4;
     end
     fail("drain never done");
@@ -720,7 +796,13 @@
     load_marker('h68, 2);
     foreach (a_flows[i])
       model.remap_flow(a_flows[i], 'h68);
-    drain(5000);
+    // A fill already offered keeps the old pointer until it is taken.
+    begin
+      longint offered;
+      offered = fills_sent;
+      while (fill_busy && fills_sent == offered)
+        @(posedge clk);
+    end
     csr_write(REG_CTRL, 32'h2);
     foreach (a_flows[i])
       model.settle_flow(a_flows[i]);
@@ -833,6 +915,8 @@
     int addresses;
     int data;
     int responses;
+    longint address_cycles [$];
+    longint data_cycles [$];
     addresses = 0;
     data = 0;
     responses = 0;
@@ -852,11 +936,20 @@
       @(posedge clk_lite);
       address_taken = s_axil_awvalid && s_axil_awready === 1'b1;
       data_taken = s_axil_wvalid && s_axil_wready === 1'b1;
+      if (address_taken)
+        address_cycles.push_back(cycle);
+      if (data_taken)
+        data_cycles.push_back(cycle);
       if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        longint address_cycle;
+        longint data_cycle;
         responses++;
         if (s_axil_bresp !== RESP_OKAY)
           fail($sformatf("EPOCH_ADVANCE answered %02b", s_axil_bresp));
-        epoch_advanced(cycle - 16);
+        address_cycle = address_cycles.pop_front();
+        data_cycle = data_cycles.pop_front();
+        model.now = cycle;
+        model.epoch_advanced(address_cycle > data_cycle ? address_cycle : data_cycle);
       end
       #(DRIVE_DELAY);
       if (address_taken) begin

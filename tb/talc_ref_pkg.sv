@@ -264,7 +264,6 @@ package talc_ref_pkg;
     int age;
     longint last_fill;
     longint last_request;
-    bit install_pending;
     bit request_due;
   } flow_t;
 
@@ -320,6 +319,7 @@ package talc_ref_pkg;
     // Main-domain state and counters since the last rst_n
     int epoch;
     int lease;
+    int withdrawals_open;  // FLUSH or EPOCH_ADVANCE writes not yet answered
     bit tested;
     bit lossy_window;
     bit lock_window;
@@ -354,6 +354,7 @@ package talc_ref_pkg;
       latency_last = 0;
       packets_out_total = 0;
       ipv4_checked = 0;
+      withdrawals_open = 0;
       main_reset();
     endfunction
 
@@ -383,7 +384,6 @@ package talc_ref_pkg;
       f.age = -1;
       f.last_fill = -1000;
       f.last_request = -1000;
-      f.install_pending = 1'b0;
       f.request_due = 1'b0;
       flows.push_back(f);
       return flows.size() - 1;
@@ -411,14 +411,6 @@ package talc_ref_pkg;
       flows[f].old_ptr = -1;
     endfunction
 
-    // Drain done: the entries live at the snapshot are free, so their
-    // installs are written.
-    function void drain_done(longint snapshot);
-      foreach (flows[i])
-        if (flows[i].last_request < snapshot && flows[i].outstanding == 0)
-          flows[i].install_pending = 1'b0;
-    endfunction
-
     function void clear_request_counts();
       foreach (flows[i])
         flows[i].requests = 0;
@@ -439,9 +431,10 @@ package talc_ref_pkg;
       flows[f].state = FLOW_CACHED;
       flows[f].age = epoch;
       flows[f].last_fill = now;
-      flows[f].install_pending = 1'b1;
       if (lease > epoch)
         flows[f].state = FLOW_STALE;
+      if (withdrawals_open > 0)
+        flows[f].state = FLOW_UNKNOWN;
       if (present_in_set(set) > 2)
         foreach (flows[i])
           if (i != f && flow_set(i) == set && flows[i].state != FLOW_UNCACHED)
@@ -453,13 +446,45 @@ package talc_ref_pkg;
         flows[i].state = state;
     endfunction
 
-    // Flush or epoch wrap: flows filled recently may still be installed.
-    function void cache_cleared(longint started);
-      foreach (flows[i]) begin
-        if (flows[i].outstanding == 0 && (!flows[i].install_pending || flows[i].last_fill + 64 < started))
-          flows[i].state = FLOW_UNCACHED;
-        else
+    // WITHDRAWALS
+    // A FLUSH or EPOCH_ADVANCE write cancels the install of every fill taken
+    // up to its handshake, so that fill leaves no line of the new epoch. A
+    // fill taken between the handshake and the B response may install or
+    // not, and one taken after the response installs.
+    function void withdrawal_started(bit clears);
+      withdrawals_open++;
+      foreach (flows[i])
+        if (flows[i].state != FLOW_UNCACHED && (clears || flows[i].last_fill + 64 >= now))
           flows[i].state = FLOW_UNKNOWN;
+    endfunction
+
+    function void withdrawal_ended();
+      withdrawals_open--;
+    endfunction
+
+    // Flush or epoch wrap
+    function void cache_cleared(longint handshake);
+      foreach (flows[i]) begin
+        if (flows[i].last_fill > handshake && flows[i].state != FLOW_UNCACHED)
+          flows[i].state = FLOW_UNKNOWN;
+        else
+          flows[i].state = FLOW_UNCACHED;
+      end
+    endfunction
+
+    // A line filled before the handshake keeps the old epoch as its age, or
+    // was not written. The age of a later one is not known.
+    function void epoch_advanced(longint handshake);
+      epoch = (epoch + 1) % 65536;
+      foreach (flows[i])
+        if (flows[i].last_fill > handshake) begin
+          flows[i].age = -1;
+          if (flows[i].state != FLOW_UNCACHED)
+            flows[i].state = FLOW_UNKNOWN;
+        end
+      if (epoch == 0) begin
+        lease = 0;
+        cache_cleared(handshake);
       end
     endfunction
 
