@@ -1,0 +1,34 @@
+Runs
+====
+
+One row for each run that decided something. Timing is at the SS corner
+with 5% derates and 28 ps setup uncertainty; before the clock tree it uses
+ideal clocks and placement parasitics. Area is standard cells without the
+macros (20,269 um2). Each row's record gives the cause, the fix and the
+figures before and after.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Cells
+     - Record
+   * - r01
+     - 1e07051
+     - detailed placement
+     - -52.0
+     - -3,379 (func)
+     - +26.4
+     - 0
+     - not routed
+     - 18,250
+     - 112,869 synthesized
+     - `r01_first_full_rtl.rst <r01_first_full_rtl.rst>`_
