@@ -450,7 +450,8 @@ package talc_ref_pkg;
     // A FLUSH or EPOCH_ADVANCE write cancels the install of every fill taken
     // up to its handshake, so that fill leaves no line of the new epoch. A
     // fill taken between the handshake and the B response may install or
-    // not, and one taken after the response installs.
+    // not, and one taken after the response installs. While the write is
+    // open, a flow filled in the last 64 cycles may lose its install.
     function void withdrawal_started(bit clears);
       withdrawals_open++;
       foreach (flows[i])
