@@ -1,9 +1,9 @@
 // CRC-32 of the flow key in two stages, key bytes 0 to 19 first.
 module flow_hash (
   input  logic         clk,
-  input  logic         load,       // capture the first half
+  input  logic         load,       // capture the key
   input  logic [159:0] key_low,    // key bytes 0 to 19
-  input  logic [159:0] key_high,   // key bytes 20 to 39, from the cycle after load on
+  input  logic [159:0] key_high,   // key bytes 20 to 39
   output logic [31:0]  hash
 );
 
@@ -56,12 +56,16 @@ module flow_hash (
   localparam logic [31:0] INIT_TERM = advance(32'hFFFFFFFF, 160'h0);
 
   logic [31:0] partial;    // CRC state after key byte 19
+  logic [31:0] high_term;  // what key bytes 20 to 39 add from a zero state
 
   // STAGE 1
+  // Both halves are reduced at load, so the second stage has only the
+  // partial state to fold in the cycle that issues the lookup.
   always_ff @(posedge clk) begin
     if (load) begin
       for (int j = 0; j < 32; j++) begin
         partial[j] <= ^(key_low & DATA_MASK[j]) ^ INIT_TERM[j];
+        high_term[j] <= ^(key_high & DATA_MASK[j]);
       end
     end
   end
@@ -69,7 +73,7 @@ module flow_hash (
   // STAGE 2
   always_comb begin
     for (int j = 0; j < 32; j++) begin
-      hash[j] = ~(^(partial & STATE_MASK[j]) ^ ^(key_high & DATA_MASK[j]));
+      hash[j] = ~(^(partial & STATE_MASK[j]) ^ high_term[j]);
     end
   end
 

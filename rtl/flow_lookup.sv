@@ -14,6 +14,7 @@ module flow_lookup (
   output logic         look_compare,   // lookup register in its compare cycle
   output logic [319:0] look_key,
   output logic [31:0]  look_hash,
+  input  logic [319:0] compare_key,    // fill key in phase A, lookup key in phase B
 
   output logic         done_valid,     // result of the compare, one cycle later
   output logic         done_hit,
@@ -39,7 +40,7 @@ module flow_lookup (
   input  logic         flush,
   input  logic [15:0]  epoch,
   input  logic [15:0]  lease,
-  output logic         withdraw,       // flush, new epoch or new lease in this cycle
+  output logic         withdraw,       // flush or new epoch in this cycle
 
   output logic         ev_hit,
   output logic         ev_expired
@@ -75,21 +76,18 @@ module flow_lookup (
   end
 
   // WITHDRAWAL
-  // A flush or a change of the epoch or the lease withdraws the pointers that
-  // firmware has handed out so far, including that of a fill already taken.
-  // Such a fill must not install its key. Each fill carries a flag of the
-  // withdrawals since it was taken, which is checked in its compare cycle,
-  // and a withdrawal in the write cycle itself gates the write.
+  // A flush or a change of the epoch withdraws the pointers that firmware has
+  // handed out so far, including that of a fill already taken. Such a fill
+  // must not install its key. Each fill carries a flag of the withdrawals
+  // since it was taken, which is checked in its compare cycle, and a
+  // withdrawal in the write cycle itself gates the write.
   logic [15:0] epoch_q;
-  logic [15:0] lease_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch_q <= 16'd0;
-      lease_q <= 16'd0;
     end else begin
       epoch_q <= epoch;
-      lease_q <= lease;
     end
   end
 
@@ -126,28 +124,52 @@ module flow_lookup (
   logic [255:0] valid0;
   logic [255:0] valid1;
   logic [255:0] mru;        // way most recently hit or installed
-  logic [7:0]   set;
   logic         set_valid0;
   logic         set_valid1;
+  logic         sample_mru;
   logic         set_mru;
   logic         mru_update;      // a hit from the previous cycle still to be marked
   logic         hit_way;
   logic [7:0]   hit_set;
   logic         hit_overruled;   // a fill wrote the hit's set in the hit's compare cycle
 
-  // The compare cycle of a lookup is phase B and that of a fill phase A.
-  assign set = phase_a ? fill_set : look_hash[7:0];
-  assign set_valid0 = valid0[set];
-  assign set_valid1 = valid1[set];
+  // The set's bits are sampled one cycle ahead, as they will be after that
+  // edge, to keep the 256-way selects off the macro read path. The sample
+  // is taken at the key-store address, which is the lookup's set in its read
+  // cycle and the fill's set in the cycle before the fill compare. At that
+  // edge only a flush can change a valid bit, and no MRU bit changes before
+  // a fill compare.
+  always_ff @(posedge clk) begin
+    set_valid0 <= valid0[ks_addr] & ~flush;
+    set_valid1 <= valid1[ks_addr] & ~flush;
+    sample_mru <= mru[ks_addr];
+  end
 
   // A hit counts as most recently used from its compare cycle on. Its flop is
   // written a cycle later, to keep the write off the macro read path, so the
   // fill compare of that cycle takes the hit's way directly.
   assign mru_update = done_valid & done_hit & ~hit_overruled;
-  assign set_mru = (mru_update && hit_set == fill_set) ? hit_way : mru[set];
+  assign set_mru = (mru_update && hit_set == fill_set) ? hit_way : sample_mru;
 
   // WAY COMPARE
-  logic [319:0] compare_key;
+  // The age is compared with the lease in four nibbles side by side, which
+  // are then merged in one step. Left to itself, synthesis builds a ripple
+  // chain here, behind the macro's late read data.
+  function automatic logic below(input logic [15:0] age, input logic [15:0] limit);
+    logic [3:0] nibble_below;
+    logic [3:1] nibble_equal;
+    for (int n = 0; n < 4; n++) begin
+      nibble_below[n] = age[4*n +: 4] < limit[4*n +: 4];
+    end
+    for (int n = 1; n < 4; n++) begin
+      nibble_equal[n] = age[4*n +: 4] == limit[4*n +: 4];
+    end
+    return nibble_below[3]
+         | (nibble_equal[3] & nibble_below[2])
+         | (nibble_equal[3] & nibble_equal[2] & nibble_below[1])
+         | (nibble_equal[3] & nibble_equal[2] & nibble_equal[1] & nibble_below[0]);
+  endfunction
+
   logic         key_equal0;
   logic         key_equal1;
   logic         match0;
@@ -155,13 +177,12 @@ module flow_lookup (
   logic         expired0;
   logic         expired1;
 
-  assign compare_key = phase_a ? fill_key : look_key;
   assign key_equal0 = ks_rdata0[319:0] == compare_key;
   assign key_equal1 = ks_rdata1[319:0] == compare_key;
   assign match0 = set_valid0 & key_equal0;
   assign match1 = set_valid1 & key_equal1;
-  assign expired0 = ks_rdata0[343:328] < lease;
-  assign expired1 = ks_rdata1[343:328] < lease;
+  assign expired0 = below(ks_rdata0[343:328], lease);
+  assign expired1 = below(ks_rdata1[343:328], lease);
 
   // LOOKUP RESULT
 
@@ -177,9 +198,15 @@ module flow_lookup (
     end
   end
 
+  // Both ways' pointers are kept and the hit's way picks one after the flops,
+  // so the compare result does not also steer eight pointer bits.
+  logic [7:0] way_ptr0;
+  logic [7:0] way_ptr1;
+
   always_ff @(posedge clk) begin
     if (look_compare) begin
-      done_ptr <= match1 ? ks_rdata1[327:320] : ks_rdata0[327:320];
+      way_ptr0 <= ks_rdata0[327:320];
+      way_ptr1 <= ks_rdata1[327:320];
       done_slot <= look_slot;
       hit_way <= match1;
       hit_set <= look_hash[7:0];
@@ -187,24 +214,21 @@ module flow_lookup (
     end
   end
 
+  assign done_ptr = hit_way ? way_ptr1 : way_ptr0;
+
   assign ev_hit = done_valid & done_hit;
 
   // FILL WAY CHOICE
   // The key's own way, expired or not, else an invalid way, else the way
-  // not most recently used. A key is never held in both ways.
+  // not most recently used. A key is never held in both ways, so the
+  // choice without a match is made from flops and the matches come last.
+  logic victim_way;
+
+  assign victim_way = set_valid0 & (~set_valid1 | ~set_mru);
+
   always_ff @(posedge clk) begin
     if (fill_compare) begin
-      if (match0) begin
-        fill_way <= 1'b0;
-      end else if (match1) begin
-        fill_way <= 1'b1;
-      end else if (!set_valid0) begin
-        fill_way <= 1'b0;
-      end else if (!set_valid1) begin
-        fill_way <= 1'b1;
-      end else begin
-        fill_way <= ~set_mru;
-      end
+      fill_way <= match1 | (~match0 & victim_way);
     end
   end
 
@@ -241,6 +265,8 @@ module flow_lookup (
       assert (!((fill_start || fill_write) && phase_a));
       assert (!((look_compare || fill_compare) && match0 && match1));
       assert (!(ks_we != 2'b00 && fill_cancel));
+      assert (!(fill_start && fill_write));
+      assert (!(done_valid && !phase_a));
     end
   end
 

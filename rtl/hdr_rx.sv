@@ -2,6 +2,7 @@
 module hdr_rx (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_ports_n,    // copy of rst_n for the ready output alone
   input  logic          phase_a,
   input  logic          ports_open,
   input  logic          scan_en,
@@ -113,7 +114,7 @@ module hdr_rx (
     end
   end
 
-  assign hdr_in_tready = ready_q & rst_n;
+  assign hdr_in_tready = ready_q & rst_ports_n;
 
   // FRAMING
   logic               head_valid;
@@ -164,7 +165,7 @@ module hdr_rx (
 
   assign hash_load = take_first;
   assign hash_key_low = head_user[159:0];
-  assign hash_key_high = held_key[319:160];
+  assign hash_key_high = head_user[319:160];
 
   // ISSUE
   // A complete packet leaves in phase B, so that its key-store read falls in

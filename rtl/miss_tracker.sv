@@ -2,6 +2,7 @@
 module miss_tracker (
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         rst_ports_n,    // copy of rst_n for the ready output alone
   input  logic         phase_a,
   input  logic         ports_open,
   input  logic         scan_en,
@@ -12,6 +13,7 @@ module miss_tracker (
   input  logic         look_compare,
   input  logic [319:0] look_key,
   input  logic [31:0]  look_hash,
+  output logic [319:0] compare_key,
   input  logic         done_valid,
   input  logic         done_hit,
   input  logic [7:0]   done_ptr,
@@ -217,7 +219,7 @@ module miss_tracker (
     end
   end
 
-  assign fill_ready = fill_ready_q & rst_n;
+  assign fill_ready = fill_ready_q & rst_ports_n;
 
   // The oldest fill stays in its boundary register until its write is done.
   logic         head_fill_valid;
@@ -232,30 +234,75 @@ module miss_tracker (
   assign head_fill_install = fill_entry_install[fill_read_index];
   assign head_fill_tag = fill_entry_tag[fill_read_index];
 
+  // COMPARE KEY
+  // The comparators here and the lookup's way compare share one operand
+  // register. It is loaded a cycle ahead with the head fill's key for phase A
+  // and with the lookup's key for phase B, so the compare starts at a flop
+  // instead of behind the phase and head-entry selects.
+  logic         fill_next_index;    // head entry in the next cycle
+  logic         fill_next_held;
+  logic         compare_load;
+  logic         compare_clk;
+  logic [319:0] compare_next;
+
+  assign fill_next_index = fill_read_index ^ fill_pop;
+  assign fill_next_held = fill_entry_valid[fill_next_index];
+
+  // When the next head is not held yet, it can only be the fill taken now.
+  assign compare_next = phase_a ? look_key : fill_next_held ? fill_entry_key[fill_next_index] : fill_data[319:0];
+  assign compare_load = phase_a ? look_read : fill_next_held | fill_take;
+
+  clock_gate u_compare_gate (
+    .clk         (clk),
+    .enable      (compare_load),
+    .test_enable (scan_en),
+    .gated_clk   (compare_clk)
+  );
+
+  always_ff @(posedge compare_clk) begin
+    compare_key <= compare_next;
+  end
+
   // KEY COMPARE
   // One comparator per entry. Lookups use it in their compare cycle
-  // (phase B) and the fill check in phase A.
-  logic [319:0] compare_key;
-  logic [15:0]  key_equal;
-
-  assign compare_key = phase_a ? head_fill_key : look_key;
+  // (phase B) and the fill check in phase A. Its two halves are registered
+  // apart and joined after the flops, which takes one level off the compare
+  // path.
+  logic [15:0]  low_equal;
+  logic [15:0]  high_equal;
 
   always_comb begin
     for (int e = 0; e < 16; e++) begin
-      key_equal[e] = entry_key[e] == compare_key;
+      low_equal[e] = entry_key[e][159:0] == compare_key[159:0];
+      high_equal[e] = entry_key[e][319:160] == compare_key[319:160];
     end
   end
 
-  // A pending entry with the lookup's key. The entries that the lookups
-  // ahead allocate are already pending here, and the key also decides the
-  // hash, so no separate hash compare is needed.
+  // MATCH VECTOR
+  // Each entry's flop takes its comparator's result in every cycle, masked
+  // by what that cycle's compare asks for. In phase B it is a pending entry
+  // with the lookup's key, read in the confirm cycle. The entries that the
+  // lookups ahead allocate are already pending here, and the key also
+  // decides the hash, so no separate hash compare is needed. In phase A it
+  // is the fill's own entry in SENT with the fill's key, read in the cycle
+  // after the check. Both compares thus end at a flop beside each entry.
+  logic [15:0] match_low;
+  logic [15:0] match_high;
   logic [15:0] match;
+  logic [15:0] fill_entry_sent;
+
+  always_comb begin
+    for (int e = 0; e < 16; e++) begin
+      fill_entry_sent[e] = (head_fill_tag == 4'(e)) & (entry_state[e] == ENTRY_SENT);
+    end
+  end
 
   always_ff @(posedge clk) begin
-    if (look_compare) begin
-      match <= key_equal & pending;
-    end
+    match_low <= low_equal & (phase_a ? fill_entry_sent : pending);
+    match_high <= high_equal;
   end
+
+  assign match = match_low & match_high;
 
   // FILL ENGINE
   // Check in phase A, then in phase B either accept (state, broadcast and
@@ -269,7 +316,7 @@ module miss_tracker (
   } fill_stage_t;
 
   fill_stage_t fill_stage;
-  logic        fill_match;
+  logic        fill_match;       // the checked fill's entry is SENT with its key
   logic        fill_accepted;
   logic [3:0]  fill_tag;         // fields of the checked fill, taken from flops from here on
   logic [7:0]  fill_pointer;
@@ -277,13 +324,13 @@ module miss_tracker (
   logic        free_pending;     // the entry whose write is done leaves the table this cycle
   logic [3:0]  free_tag;
 
+  assign fill_match = |match;
   assign fill_check = (fill_stage == FILL_IDLE) & head_fill_valid & phase_a;
   assign fill_accepted = (fill_stage == FILL_CHECKED) & fill_match;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_stage <= FILL_IDLE;
-      fill_match <= 1'b0;
       free_pending <= 1'b0;
     end else begin
       free_pending <= fill_stage == FILL_WRITE;
@@ -291,7 +338,6 @@ module miss_tracker (
         FILL_IDLE: begin
           if (fill_check) begin
             fill_stage <= FILL_CHECKED;
-            fill_match <= key_equal[head_fill_tag] & (entry_state[head_fill_tag] == ENTRY_SENT);
           end
         end
         FILL_CHECKED: begin
@@ -427,7 +473,9 @@ module miss_tracker (
   assign ev_miss = request_sent;
 
   // ENTRY STATE
-  // Each entry sees at most one of these events in a cycle.
+  // Each entry sees at most one of these events in a cycle, so their order
+  // is free. The handshake is tested first, because miss_req_ready comes
+  // late from the port.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       for (int e = 0; e < 16; e++) begin
@@ -435,14 +483,14 @@ module miss_tracker (
       end
     end else begin
       for (int e = 0; e < 16; e++) begin
-        if (lk_valid && first_free == 4'(e)) begin
+        if (request_sent && offered_tag == 4'(e)) begin
+          entry_state[e] <= ENTRY_SENT;
+        end else if (lk_valid && first_free == 4'(e)) begin
           entry_state[e] <= ENTRY_RESERVED;
         end else if (new_miss && reserved_done == 4'(e)) begin
           entry_state[e] <= ENTRY_ALLOC;
         end else if (give_back && reserved_done == 4'(e)) begin
           entry_state[e] <= ENTRY_FREE;
-        end else if (request_sent && offered_tag == 4'(e)) begin
-          entry_state[e] <= ENTRY_SENT;
         end else if (fill_accepted && fill_tag == 4'(e)) begin
           entry_state[e] <= ENTRY_FILLED;
         end else if (free_pending && free_tag == 4'(e)) begin

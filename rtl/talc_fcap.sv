@@ -60,6 +60,7 @@ module talc_fcap
 
   // RESETS AND PHASE
   logic rst_main_n;
+  logic rst_ports_n;
   logic rst_lite_n;
   logic phase_a;
 
@@ -67,6 +68,15 @@ module talc_fcap
     .clk       (clk),
     .rst_in_n  (rst_n),
     .rst_out_n (rst_main_n)
+  );
+
+  // A second synchronizer of rst_n gates the ready and valid outputs only.
+  // The main one drives the reset tree of every flop, which is too slow for
+  // a port.
+  reset_sync u_rst_ports (
+    .clk       (clk),
+    .rst_in_n  (rst_n),
+    .rst_out_n (rst_ports_n)
   );
 
   reset_sync u_rst_lite (
@@ -229,6 +239,7 @@ module talc_fcap
   hdr_rx u_hdr_rx (
     .clk           (clk),
     .rst_n         (rst_main_n),
+    .rst_ports_n   (rst_ports_n),
     .phase_a       (phase_a),
     .ports_open    (ports_open),
     .scan_en       (scan_en),
@@ -269,6 +280,7 @@ module talc_fcap
   logic         look_compare;
   logic [319:0] look_key;
   logic [31:0]  look_hash;
+  logic [319:0] compare_key;
   logic         done_valid;
   logic         done_hit;
   logic [7:0]   done_ptr;
@@ -299,6 +311,7 @@ module talc_fcap
     .look_compare (look_compare),
     .look_key     (look_key),
     .look_hash    (look_hash),
+    .compare_key  (compare_key),
     .done_valid   (done_valid),
     .done_hit     (done_hit),
     .done_ptr     (done_ptr),
@@ -335,6 +348,7 @@ module talc_fcap
   miss_tracker u_miss_tracker (
     .clk            (clk),
     .rst_n          (rst_main_n),
+    .rst_ports_n    (rst_ports_n),
     .phase_a        (phase_a),
     .ports_open     (ports_open),
     .scan_en        (scan_en),
@@ -344,6 +358,7 @@ module talc_fcap
     .look_compare   (look_compare),
     .look_key       (look_key),
     .look_hash      (look_hash),
+    .compare_key    (compare_key),
     .done_valid     (done_valid),
     .done_hit       (done_hit),
     .done_ptr       (done_ptr),
