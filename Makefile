@@ -91,8 +91,10 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs
 early: $(PLACED).odb
 	signoff run signoff/talc_fcap.toml --early $(PLACED).def
 
+# The mutants repeat every bench run once for each drawn mutant, so this
+# step takes about 20 minutes beside the layout.
 sources:
-	signoff run signoff/talc_fcap.toml --only lock,design,bench
+	signoff run signoff/talc_fcap.toml --only lock,design,bench,mutants -j 6
 
 checks: $(PLACED).odb
 	@mkdir -p $(CHECK_DIR)

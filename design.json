@@ -71,9 +71,21 @@
       "tb"
     ],
     "data": [],
-    "seconds": 40,
+    "seconds": 11,
+    "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=latency",
+      "+test=backpressure +seed=1",
+      "+test=backpressure +seed=2",
+      "+test=resets",
+      "+test=misses",
+      "+test=fills",
+      "+test=control",
+      "+test=epoch",
+      "+test=tap",
+      "+test=framing",
+      "+test=rewrite"
     ]
   },
   "spec": "doc/specification.rst",
