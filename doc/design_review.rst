@@ -150,7 +150,11 @@ Severity is *blocker* (the block fails its function or rate), *major*
        delay cells. Buffers are budgeted in the placed count,
        ``REWRITE_SLOTS`` is set from the first placed count, and the
        planned size is corrected if it is still off.
-     - first placed run, cell count by kind, in ``runs/``
+     - run r01: 112,869 synthesized cells and about 132,000 placed with
+       taps and buffers, before any hold repair. The estimate was low by a
+       factor of two, and three slots would still give about 105,000, so
+       ``REWRITE_SLOTS`` stays at 4 and the planned size is corrected to
+       the measured one
    * - 14
      - The macro views carry 2.69 pJ of clock-pin energy a cycle (2.85 mW
        at full rate), and the limits add 2.0 or 1.5 mW for each macro on
