@@ -71,7 +71,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 11,
+    "seconds": 20,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
