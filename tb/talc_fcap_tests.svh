@@ -507,6 +507,31 @@
     for (int i = 6; i < all.size(); i++)
       expect_requests(all[i], 0, "second pass");
 
+    // Later packets of a sent miss
+    // The second packets come after each request has been taken, with free
+    // entries left, so that only a match on the sent entry keeps them from
+    // a second request.
+    answers_held = 1'b1;
+    model.clear_request_counts();
+    group.delete();
+    for (int i = 0; i < 4; i++)
+      group.push_back(stim.new_flow(unused_set(), 2 * (i % 8), 0));
+    foreach (group[i]) begin
+      send_packet(group[i], 0);
+      wait_request(group[i], 3000);
+      repeat (20) @(posedge clk);
+      send_packet(group[i], 0);
+      send_packet(group[i], stim.random_range(RNG_GAPS, 0, 3));
+    end
+    repeat (300) @(posedge clk);
+    foreach (group[i])
+      expect_requests(group[i], 1, "packets behind a sent miss");
+    release_held_in_order(5000);
+    answers_held = 1'b0;
+    wait_idle(5000, "packets behind a sent miss");
+    foreach (group[i])
+      expect_requests(group[i], 1, "packets behind a sent miss");
+
     // Collisions with every entry sent
     answers_held = 1'b1;
     base = int'(requests_seen);
@@ -907,6 +932,29 @@
     background_stop = 1'b1;
     wait_idle(5000, "lease during traffic");
     check_counters("control");
+
+    // Expired count past 16 bits
+    // With the lease above the epoch every install is already expired, so
+    // each lookup of these flows matches an expired key, whether it then
+    // requests or joins a request.
+    csr_write(REG_LEASE, 32'(model.epoch + 1));
+    d_flows.delete();
+    for (int i = 0; i < 8; i++)
+      d_flows.push_back(stim.new_flow(unused_set(), 'h60, 0));
+    foreach (d_flows[i])
+      send_packet_at(d_flows[i], 64, 42, 64, 0, 0);
+    wait_idle(2000, "expired flows installed");
+    read_counter(REG_CNT_EXPIRED, expired_before);
+    for (int n = 0; n < 65536; n++) begin
+      while (in_queue.size() > 8)
+        @(posedge clk);
+      send_packet_at(d_flows[n % 8], 64, 42, 64, 0, 0);
+    end
+    wait_idle(20000, "65,536 expired lookups");
+    read_counter(REG_CNT_EXPIRED, expired_after);
+    if (32'(expired_after - expired_before) != 32'd65536)
+      fail($sformatf("CNT_EXPIRED rose by %0d over 65,536 expired lookups", 32'(expired_after - expired_before)));
+    check_counters("expired lookups");
   endtask
 
   // EPOCH
@@ -1351,14 +1399,15 @@
         next_ptr += 2;
     end
 
-    // Checksum targets at every even offset for both accumulators
-    for (int k = 0; k < 64; k++) begin
-      stage_word(stim.target_record(4 * (k % 32) + (k >= 32 ? 2 : 0)));
+    // Checksum targets at every offset for both accumulators
+    // Record k takes the next record's word 0 as its template, and the last
+    // one takes word 0 of the random record at 255. Offset 127 is left out,
+    // since its field would end past the window.
+    for (int k = 0; k < 127; k++) begin
+      stage_word(stim.target_record(k, (k + 64) % 127));
       csr_write(REG_COMMIT, 'h80 + k);
     end
-    stage_word(stim.random_bytes_word(56));
-    csr_write(REG_COMMIT, 'hC0);
-    for (int k = 0; k < 64; k++)
+    for (int k = 0; k < 127; k++)
       flows_list.push_back(stim.new_flow(-1, 'h80 + k, 0));
 
     // Packets of each record

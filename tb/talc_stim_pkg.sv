@@ -326,23 +326,26 @@ package talc_stim_pkg;
       return word0;
     endfunction
 
-    // Checksum targets for accumulator A at target and B at target + 66,
-    // between micro-ops that change the window
-    function word_t target_record(int target);
+    // Checksum targets for accumulators A and B, in either order, between
+    // micro-ops that change the window
+    function word_t target_record(int target_a, int target_b);
       word_t word0;
       logic [79:0] operand;
+      bit a_first;
       word0 = '0;
       word0 = put_shift(word0, random_range(RNG_TEST, 0, 56), chance(RNG_TEST, 50) ? 0 : random_range(RNG_TEST, 1, 42));
+      a_first = chance(RNG_TEST, 50);
       for (int k = 0; k < 4; k++) begin
         for (int j = 0; j < 10; j++)
           operand[8*j +: 8] = 8'(random32(RNG_TEST));
         operand[71:64] = 8'(random_range(RNG_TEST, 1, 8));
-        case (k)
-          1: word0 = put_micro_op(word0, k, micro_op(OP_CSUM, 1'b1, 1'b0, target), operand);
-          2: word0 = put_micro_op(word0, k, micro_op(OP_CSUM, 1'b0, 1'b1, (target + 66) % 128), operand);
-          default: word0 = put_micro_op(word0, k, micro_op(chance(RNG_TEST, 50) ? OP_SET : OP_TTL, chance(RNG_TEST, 70),
-                                                           chance(RNG_TEST, 70), random_range(RNG_TEST, 0, 127)), operand);
-        endcase
+        if ((k == 1 && a_first) || (k == 2 && !a_first))
+          word0 = put_micro_op(word0, k, micro_op(OP_CSUM, 1'b1, 1'b0, target_a), operand);
+        else if (k == 1 || k == 2)
+          word0 = put_micro_op(word0, k, micro_op(OP_CSUM, 1'b0, 1'b1, target_b), operand);
+        else
+          word0 = put_micro_op(word0, k, micro_op(chance(RNG_TEST, 50) ? OP_SET : OP_TTL, chance(RNG_TEST, 70),
+                                                  chance(RNG_TEST, 70), random_range(RNG_TEST, 0, 127)), operand);
       end
       return word0;
     endfunction
