@@ -32,3 +32,14 @@ figures before and after.
      - 18,250
      - 112,869 synthesized
      - `r01_first_full_rtl.rst <r01_first_full_rtl.rst>`_
+   * - r02
+     - a4745a9
+     - detailed placement
+     - -98.0
+     - -1,276 (flow)
+     - not measured
+     - 0
+     - not routed
+     - 18,400
+     - 114,566 synthesized
+     - `r02_front_end_timing.rst <r02_front_end_timing.rst>`_
