@@ -508,13 +508,14 @@
       expect_requests(all[i], 0, "second pass");
 
     // Later packets of a sent miss
-    // The second packets come after each request has been taken, with free
-    // entries left, so that only a match on the sent entry keeps them from
-    // a second request.
+    // The later packets come after each request has been taken, so that
+    // only a match on the sent entry keeps them from a second request. The
+    // 16 flows fill every entry. The last flow's later packets wait for the
+    // first fill and then find its entry sent and one entry free.
     answers_held = 1'b1;
     model.clear_request_counts();
     group.delete();
-    for (int i = 0; i < 4; i++)
+    for (int i = 0; i < 16; i++)
       group.push_back(stim.new_flow(unused_set(), 2 * (i % 8), 0));
     foreach (group[i]) begin
       send_packet(group[i], 0);
@@ -1334,6 +1335,7 @@
   // REWRITE
   task automatic test_rewrite();
     int flows_list [$];
+    int target_flows [$];
     int next_ptr;
     word_t word0;
     word_t word1;
@@ -1402,13 +1404,16 @@
     // Checksum targets at every offset for both accumulators
     // Record k takes the next record's word 0 as its template, and the last
     // one takes word 0 of the random record at 255. Offset 127 is left out,
-    // since its field would end past the window.
+    // since its field would end past the window. Two flows share each record
+    // so that the fixed header bytes under a target differ.
     for (int k = 0; k < 127; k++) begin
-      stage_word(stim.target_record(k, (k + 64) % 127));
+      stage_word(stim.target_record(k, (k + 64) % 127, 1'b0));
       csr_write(REG_COMMIT, 'h80 + k);
     end
-    for (int k = 0; k < 127; k++)
-      flows_list.push_back(stim.new_flow(-1, 'h80 + k, 0));
+    for (int k = 0; k < 254; k++)
+      target_flows.push_back(stim.new_flow(-1, 'h80 + k % 127, 0));
+    foreach (target_flows[i])
+      flows_list.push_back(target_flows[i]);
 
     // Packets of each record
     for (int round = 0; round < 6; round++) begin
@@ -1425,6 +1430,24 @@
       end
     end
     wait_idle(10000, "rewrite");
+
+    // Checksum targets of one accumulator alone
+    // The records are rewritten while no packet is in flight, first with A
+    // alone at offset k, then with B alone, each over random payload bytes.
+    for (int side = 0; side < 2; side++) begin
+      for (int k = 0; k < 127; k++) begin
+        stage_word(stim.target_record(side == 0 ? k : -1, side == 1 ? k : -1, 1'b1));
+        csr_write(REG_COMMIT, 'h80 + k);
+      end
+      for (int round = 0; round < 3; round++)
+        foreach (target_flows[i]) begin
+          send_packet_at(target_flows[i], round == 1 ? 1500 : 64, stim.random_range(RNG_TEST, 42, 72),
+                         stim.random_range(RNG_DATA, 0, 255), stim.random_range(RNG_GAPS, 0, 1), 0);
+          while (in_queue.size() > 8)
+            @(posedge clk);
+        end
+      wait_idle(10000, side == 0 ? "targets of A alone" : "targets of B alone");
+    end
     check_counters("rewrite");
   endtask
 

@@ -327,21 +327,29 @@ package talc_stim_pkg;
     endfunction
 
     // Checksum targets for accumulators A and B, in either order, between
-    // micro-ops that change the window
-    function word_t target_record(int target_a, int target_b);
+    // micro-ops that change the window. A negative target leaves that
+    // accumulator without one. With over_payload set, a pop of 42 bytes or
+    // none puts the random payload of each packet under the first target,
+    // instead of a random push and pop.
+    function word_t target_record(int target_a, int target_b, bit over_payload);
       word_t word0;
       logic [79:0] operand;
-      bit a_first;
+      int slot_a;
+      int first_target;
       word0 = '0;
-      word0 = put_shift(word0, random_range(RNG_TEST, 0, 56), chance(RNG_TEST, 50) ? 0 : random_range(RNG_TEST, 1, 42));
-      a_first = chance(RNG_TEST, 50);
+      first_target = target_a >= 0 ? target_a : target_b;
+      if (over_payload)
+        word0 = put_shift(word0, 0, first_target < 42 ? 42 : 0);
+      else
+        word0 = put_shift(word0, random_range(RNG_TEST, 0, 56), chance(RNG_TEST, 50) ? 0 : random_range(RNG_TEST, 1, 42));
+      slot_a = chance(RNG_TEST, 50) ? 1 : 2;
       for (int k = 0; k < 4; k++) begin
         for (int j = 0; j < 10; j++)
           operand[8*j +: 8] = 8'(random32(RNG_TEST));
         operand[71:64] = 8'(random_range(RNG_TEST, 1, 8));
-        if ((k == 1 && a_first) || (k == 2 && !a_first))
+        if (k == slot_a && target_a >= 0)
           word0 = put_micro_op(word0, k, micro_op(OP_CSUM, 1'b1, 1'b0, target_a), operand);
-        else if (k == 1 || k == 2)
+        else if (k == 3 - slot_a && target_b >= 0)
           word0 = put_micro_op(word0, k, micro_op(OP_CSUM, 1'b0, 1'b1, target_b), operand);
         else
           word0 = put_micro_op(word0, k, micro_op(chance(RNG_TEST, 50) ? OP_SET : OP_TTL, chance(RNG_TEST, 70),
