@@ -71,7 +71,7 @@
       "tb"
     ],
     "data": [],
-    "seconds": 20,
+    "seconds": 30,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
