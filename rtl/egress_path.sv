@@ -1,7 +1,10 @@
 // Back-end datapath from the head slot to the header-out stream.
 module egress_path #(
   parameter int REWRITE_SLOTS = 4,
-  localparam int OP_BITS = 84    // micro-op and operand bytes 0 to 8; no op reads byte 9
+  localparam int OP_BITS = 84,       // micro-op and operand bytes 0 to 8; no op reads byte 9
+  localparam int FIRST_TERMS = 20,   // window sum after the first reduction
+  localparam int SECOND_TERMS = 7,   // after the second
+  localparam int THIRD_TERMS = 3     // after the third
 ) (
   input  logic          clk,
   input  logic          rst_n,
@@ -38,11 +41,11 @@ module egress_path #(
   // link is driven from the register before it, the shifter's capture for link 0.
   logic                             link_valid [REWRITE_SLOTS+1];
   logic [1023:0]                    link_window [REWRITE_SLOTS+1];
-  logic [111:0]                     link_partial [REWRITE_SLOTS+1];
-  logic [31:0]                      link_pair [REWRITE_SLOTS+1];
-  logic [1:0]                       link_sel_last [REWRITE_SLOTS+1];
-  logic [1:0]                       link_sel_prior [REWRITE_SLOTS+1];
-  logic [1:0]                       link_sel_older [REWRITE_SLOTS+1];
+  logic [16*FIRST_TERMS-1:0]        link_first_terms [REWRITE_SLOTS+1];
+  logic [16*SECOND_TERMS-1:0]       link_second_terms [REWRITE_SLOTS+1];
+  logic [16*THIRD_TERMS-1:0]        link_third_terms [REWRITE_SLOTS+1];
+  logic [15:0]                      link_resolved [REWRITE_SLOTS+1];
+  logic [9:0]                       link_selects [REWRITE_SLOTS+1];
   logic [31:0]                      link_acc_a [REWRITE_SLOTS+1];
   logic [31:0]                      link_acc_b [REWRITE_SLOTS+1];
   logic [7:0]                       link_target_a [REWRITE_SLOTS+1];
@@ -109,11 +112,11 @@ module egress_path #(
     .scan_en       (scan_en)
   );
 
-  assign link_partial[0] = '0;
-  assign link_pair[0] = '0;
-  assign link_sel_last[0] = '0;
-  assign link_sel_prior[0] = '0;
-  assign link_sel_older[0] = '0;
+  assign link_first_terms[0] = '0;
+  assign link_second_terms[0] = '0;
+  assign link_third_terms[0] = '0;
+  assign link_resolved[0] = '0;
+  assign link_selects[0] = '0;
   assign link_acc_a[0] = '0;
   assign link_acc_b[0] = '0;
   assign link_target_a[0] = '0;
@@ -132,40 +135,40 @@ module egress_path #(
       .SLOT          (k),
       .REWRITE_SLOTS (REWRITE_SLOTS)
     ) u_slot (
-      .clk           (clk),
-      .rst_n         (rst_n),
-      .in_valid      (link_valid[k]),
-      .in_window     (link_window[k]),
-      .in_partial    (link_partial[k]),
-      .in_pair       (link_pair[k]),
-      .in_sel_last   (link_sel_last[k]),
-      .in_sel_prior  (link_sel_prior[k]),
-      .in_sel_older  (link_sel_older[k]),
-      .in_acc_a      (link_acc_a[k]),
-      .in_acc_b      (link_acc_b[k]),
-      .in_target_a   (link_target_a[k]),
-      .in_target_b   (link_target_b[k]),
-      .in_ops        (link_ops[k]),
-      .in_len_delta  (link_len_delta[k]),
-      .in_length     (link_length[k]),
-      .in_meta       (link_meta[k]),
-      .next_valid    (stage_full[k+1]),
-      .out_valid     (stage_full[k]),
-      .out_window    (link_window[k+1]),
-      .out_partial   (link_partial[k+1]),
-      .out_pair      (link_pair[k+1]),
-      .out_sel_last  (link_sel_last[k+1]),
-      .out_sel_prior (link_sel_prior[k+1]),
-      .out_sel_older (link_sel_older[k+1]),
-      .out_acc_a     (link_acc_a[k+1]),
-      .out_acc_b     (link_acc_b[k+1]),
-      .out_target_a  (link_target_a[k+1]),
-      .out_target_b  (link_target_b[k+1]),
-      .out_ops       (link_ops[k+1]),
-      .out_len_delta (link_len_delta[k+1]),
-      .out_length    (link_length[k+1]),
-      .out_meta      (link_meta[k+1]),
-      .scan_en       (scan_en)
+      .clk              (clk),
+      .rst_n            (rst_n),
+      .in_valid         (link_valid[k]),
+      .in_window        (link_window[k]),
+      .in_first_terms   (link_first_terms[k]),
+      .in_second_terms  (link_second_terms[k]),
+      .in_third_terms   (link_third_terms[k]),
+      .in_resolved      (link_resolved[k]),
+      .in_selects       (link_selects[k]),
+      .in_acc_a         (link_acc_a[k]),
+      .in_acc_b         (link_acc_b[k]),
+      .in_target_a      (link_target_a[k]),
+      .in_target_b      (link_target_b[k]),
+      .in_ops           (link_ops[k]),
+      .in_len_delta     (link_len_delta[k]),
+      .in_length        (link_length[k]),
+      .in_meta          (link_meta[k]),
+      .next_valid       (stage_full[k+1]),
+      .out_valid        (stage_full[k]),
+      .out_window       (link_window[k+1]),
+      .out_first_terms  (link_first_terms[k+1]),
+      .out_second_terms (link_second_terms[k+1]),
+      .out_third_terms  (link_third_terms[k+1]),
+      .out_resolved     (link_resolved[k+1]),
+      .out_selects      (link_selects[k+1]),
+      .out_acc_a        (link_acc_a[k+1]),
+      .out_acc_b        (link_acc_b[k+1]),
+      .out_target_a     (link_target_a[k+1]),
+      .out_target_b     (link_target_b[k+1]),
+      .out_ops          (link_ops[k+1]),
+      .out_len_delta    (link_len_delta[k+1]),
+      .out_length       (link_length[k+1]),
+      .out_meta         (link_meta[k+1]),
+      .scan_en          (scan_en)
     );
 
     assign link_valid[k+1] = stage_full[k];
@@ -182,31 +185,31 @@ module egress_path #(
   logic [71:0]   csum_user;
 
   csum_update u_csum (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .in_valid     (link_valid[REWRITE_SLOTS]),
-    .in_window    (link_window[REWRITE_SLOTS]),
-    .in_partial   (link_partial[REWRITE_SLOTS]),
-    .in_pair      (link_pair[REWRITE_SLOTS]),
-    .in_sel_last  (link_sel_last[REWRITE_SLOTS]),
-    .in_sel_prior (link_sel_prior[REWRITE_SLOTS]),
-    .in_sel_older (link_sel_older[REWRITE_SLOTS]),
-    .in_acc_a     (link_acc_a[REWRITE_SLOTS]),
-    .in_acc_b     (link_acc_b[REWRITE_SLOTS]),
-    .in_target_a  (link_target_a[REWRITE_SLOTS]),
-    .in_target_b  (link_target_b[REWRITE_SLOTS]),
-    .in_length    (link_length[REWRITE_SLOTS]),
-    .in_meta      (link_meta[REWRITE_SLOTS]),
-    .next_valid   (buffer_valid),
-    .busy         (stage_full[REWRITE_SLOTS]),
-    .out_valid    (csum_valid),
-    .out_window   (csum_window),
-    .out_pair_a   (csum_pair_a),
-    .out_pair_b   (csum_pair_b),
-    .out_target_a (csum_target_a),
-    .out_target_b (csum_target_b),
-    .out_user     (csum_user),
-    .scan_en      (scan_en)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .in_valid        (link_valid[REWRITE_SLOTS]),
+    .in_window       (link_window[REWRITE_SLOTS]),
+    .in_first_terms  (link_first_terms[REWRITE_SLOTS]),
+    .in_second_terms (link_second_terms[REWRITE_SLOTS]),
+    .in_third_terms  (link_third_terms[REWRITE_SLOTS]),
+    .in_resolved     (link_resolved[REWRITE_SLOTS]),
+    .in_selects      (link_selects[REWRITE_SLOTS]),
+    .in_acc_a        (link_acc_a[REWRITE_SLOTS]),
+    .in_acc_b        (link_acc_b[REWRITE_SLOTS]),
+    .in_target_a     (link_target_a[REWRITE_SLOTS]),
+    .in_target_b     (link_target_b[REWRITE_SLOTS]),
+    .in_length       (link_length[REWRITE_SLOTS]),
+    .in_meta         (link_meta[REWRITE_SLOTS]),
+    .next_valid      (buffer_valid),
+    .busy            (stage_full[REWRITE_SLOTS]),
+    .out_valid       (csum_valid),
+    .out_window      (csum_window),
+    .out_pair_a      (csum_pair_a),
+    .out_pair_b      (csum_pair_b),
+    .out_target_a    (csum_target_a),
+    .out_target_b    (csum_target_b),
+    .out_user        (csum_user),
+    .scan_en         (scan_en)
   );
 
   // SEND

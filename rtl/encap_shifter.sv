@@ -7,7 +7,9 @@ module encap_shifter #(
   input  logic                        rst_n,
   input  logic                        fetch_valid,
   input  logic [1023:0]               fetch_window,
-  input  logic [511:0]                action_word,
+  // verilator lint_off UNUSEDSIGNAL
+  input  logic [511:0]                action_word,     // nothing above the template and the operands is read
+  // verilator lint_on UNUSEDSIGNAL
   input  logic [63:0]                 fetch_meta,
   output logic                        out_valid,
   output logic [1023:0]               out_window,
@@ -19,6 +21,7 @@ module encap_shifter #(
 );
 
   localparam int TEMPLATE_BYTES = 56;
+  localparam int EARLY_LEVELS = 1;   // rotation levels before the capture
 
   // RECORD FIELDS
   // Word 0 is on the action-store output in the fetch cycle, word 1 (the template)
@@ -26,11 +29,13 @@ module encap_shifter #(
   logic [5:0]  push_bytes;
   logic [6:0]  pop_bytes;
   logic [7:0]  push_minus_pop;
+  logic [6:0]  pop_minus_push;
   logic [REWRITE_SLOTS*OP_BITS-1:0] ops;
 
   assign push_bytes = action_word[talc_pkg::PUSH_LSB +: 6];
   assign pop_bytes = action_word[talc_pkg::POP_LSB +: 7];
   assign push_minus_pop = 8'(push_bytes) - 8'(pop_bytes);
+  assign pop_minus_push = pop_bytes - 7'(push_bytes);
 
   for (genvar k = 0; k < REWRITE_SLOTS; k++) begin : g_ops
     assign ops[OP_BITS*k +: talc_pkg::UOP_BITS] = action_word[talc_pkg::UOP_BITS*k +: talc_pkg::UOP_BITS];
@@ -42,9 +47,12 @@ module encap_shifter #(
   // is certain to be free one cycle after the capture.
   logic                             capture_valid;
   logic                             capture_clk;
+  logic [1023:0]                    rotated [8];          // the window after each rotation level
   logic [1023:0]                    capture_window;
   logic [5:0]                       capture_push;
   logic [7:0]                       capture_delta;
+  logic [7:0]                       capture_len_delta;    // a copy for the slots' length ops
+  logic [6:EARLY_LEVELS]            capture_shift [4];    // one copy per quarter of the window
   logic [63:0]                      capture_meta;
   logic [REWRITE_SLOTS*OP_BITS-1:0] capture_ops;
 
@@ -64,25 +72,46 @@ module encap_shifter #(
   );
 
   always_ff @(posedge capture_clk) begin
-    capture_window <= fetch_window;
+    capture_window <= rotated[EARLY_LEVELS];
     capture_push <= push_bytes;
     capture_delta <= push_minus_pop;
+    capture_len_delta <= push_minus_pop;
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      capture_shift[quarter] <= pop_minus_push[6:EARLY_LEVELS];
+    end
     capture_meta <= fetch_meta;
     capture_ops <= ops;
   end
 
   // ROTATION
   // One rotation by pop minus push serves both directions: out[i] = in[(i + shift) mod 128].
-  logic [6:0]    shift_bytes;
-  logic [1023:0] rotated [8];
-
-  assign shift_bytes = 7'(-capture_delta);
-
-  assign rotated[0] = capture_window;
+  // The first level works in the fetch cycle on the header-buffer read data,
+  // where the timing has room, and the rest after the capture. Each shift bit
+  // selects 1,024 muxes, so the capture keeps the shift once for each quarter
+  // of the window, and the delta once more for the slots, to keep buffer
+  // trees off these paths.
+  assign rotated[0] = fetch_window;
 
   for (genvar level = 0; level < 7; level++) begin : g_rotate
     localparam int STEP = 8 << level;
-    assign rotated[level+1] = shift_bytes[level] ? {rotated[level][STEP-1:0], rotated[level][1023:STEP]} : rotated[level];
+    logic [1023:0] source;
+    logic [1023:0] moved;
+
+    if (level == EARLY_LEVELS) begin : g_captured
+      assign source = capture_window;
+    end else begin : g_chained
+      assign source = rotated[level];
+    end
+
+    assign moved = {source[STEP-1:0], source[1023:STEP]};
+
+    if (level < EARLY_LEVELS) begin : g_early
+      assign rotated[level+1] = pop_minus_push[level] ? moved : source;
+    end else begin : g_late
+      for (genvar quarter = 0; quarter < 4; quarter++) begin : g_quarter
+        assign rotated[level+1][256*quarter +: 256] = capture_shift[quarter][level] ? moved[256*quarter +: 256] : source[256*quarter +: 256];
+      end
+    end
   end
 
   // LENGTHS
@@ -111,7 +140,7 @@ module encap_shifter #(
   assign out_valid = capture_valid;
   assign out_window = merged;
   assign out_ops = capture_ops;
-  assign out_len_delta = capture_delta;
+  assign out_len_delta = capture_len_delta;
   assign out_length = new_length;
   assign out_meta = capture_meta;
 

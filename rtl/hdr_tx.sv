@@ -19,14 +19,33 @@ module hdr_tx (
   input  logic          scan_en
 );
 
+  // PREFIX ADD
+  // Synthesis builds a ripple chain for a plain 16-bit add, which is too slow
+  // here, so the field's add is written as a prefix network. Bit i of the
+  // prefix holds the generate and the propagate of bits i down to 0.
+  function automatic logic [29:0] prefix(input logic [14:0] a, input logic [14:0] b);
+    logic [14:0] gen;
+    logic [14:0] prop;
+    gen = a & b;
+    prop = a ^ b;
+    for (int span = 1; span < 15; span = 2 * span) begin
+      for (int i = 14; i >= span; i--) begin
+        gen[i] = gen[i] | (prop[i] & gen[i-span]);
+        prop[i] = prop[i] & prop[i-span];
+      end
+    end
+    return {gen, prop};
+  endfunction
+
   // LOAD CONTROL
   // hdr_out_tready reaches only load enables and the valid flops, never a registered
   // ready. Every packet passes the buffer, so the output register has one source.
-  logic out_valid;
-  logic out_free;
-  logic load_packet;
-  logic load_beat1;
-  logic buffer_load;
+  logic       out_valid;
+  logic       out_free;
+  logic       load_packet;
+  logic       load_beat1;
+  logic       buffer_load;
+  logic [3:0] beat1_due;    // out_valid & ~hdr_out_tlast, once for each quarter of the beat
 
   assign out_free = ~out_valid | (hdr_out_tready & hdr_out_tlast);
   assign load_packet = out_free & buffer_valid;
@@ -38,6 +57,7 @@ module hdr_tx (
       out_valid <= 1'b0;
       hdr_out_tlast <= 1'b0;
       buffer_valid <= 1'b0;
+      beat1_due <= '0;
       ev_pkt_out <= 1'b0;
     end else begin
       out_valid <= load_packet | load_beat1 | (out_valid & ~hdr_out_tready);
@@ -47,7 +67,15 @@ module hdr_tx (
         hdr_out_tlast <= 1'b0;
       end
       buffer_valid <= buffer_valid ? ~load_packet : in_valid;
+      beat1_due <= {4{load_packet | (out_valid & ~hdr_out_tlast & ~hdr_out_tready)}};
       ev_pkt_out <= out_valid & hdr_out_tlast & hdr_out_tready;
+    end
+  end
+
+  // beat select copies
+  always_ff @(posedge clk) begin
+    if (rst_n) begin
+      assert (beat1_due == {4{out_valid & ~hdr_out_tlast}});
     end
   end
 
@@ -87,13 +115,19 @@ module hdr_tx (
   logic [7:0]    odd_byte [2];
 
   for (genvar side = 0; side < 2; side++) begin : g_parity
-    logic [16:0] plain;
-    logic [15:0] plus_one;
+    logic [15:0] high;
+    logic [15:0] low;
+    logic [29:0] groups;
+    logic        carry_out;
+    logic [15:0] carry;
     logic [15:0] field;
 
-    assign plain = {1'b0, buffer_pair[side][31:16]} + {1'b0, buffer_pair[side][15:0]};
-    assign plus_one = buffer_pair[side][31:16] + buffer_pair[side][15:0] + 16'd1;
-    assign field = plain[16] ? ~plus_one : ~plain[15:0];
+    assign high = buffer_pair[side][31:16];
+    assign low = buffer_pair[side][15:0];
+    assign groups = prefix(high[14:0], low[14:0]);
+    assign carry_out = (high[15] & low[15]) | ((high[15] ^ low[15]) & groups[29]);
+    assign carry = {groups[29:15] | (groups[14:0] & {15{carry_out}}), carry_out};
+    assign field = ~(high ^ low ^ carry);
     assign even_byte[side] = buffer_target[side][0] ? field[7:0] : field[15:8];
     assign odd_byte[side] = buffer_target[side][0] ? field[15:8] : field[7:0];
   end
@@ -147,8 +181,12 @@ module hdr_tx (
     .gated_clk   (beat_clk)
   );
 
+  // The beat select reaches 512 muxes, so it comes from flops of its own
+  // rather than through a buffer tree from out_valid and hdr_out_tlast.
   always_ff @(posedge beat_clk) begin
-    hdr_out_tdata <= (out_valid & ~hdr_out_tlast) ? beat1_data : written[511:0];
+    for (int quarter = 0; quarter < 4; quarter++) begin
+      hdr_out_tdata[128*quarter +: 128] <= beat1_due[quarter] ? beat1_data[128*quarter +: 128] : written[128*quarter +: 128];
+    end
   end
 
 endmodule
