@@ -43,3 +43,14 @@ figures before and after.
      - 18,400
      - 114,566 synthesized
      - `r02_front_end_timing.rst <r02_front_end_timing.rst>`_
+   * - r03
+     - 8af9560
+     - detailed placement
+     - -33.0
+     - -40.5 (flow)
+     - not measured
+     - 0
+     - not routed
+     - 19,170
+     - 117,341 synthesized
+     - `r03_back_end_pipeline.rst <r03_back_end_pipeline.rst>`_
