@@ -7,17 +7,22 @@ SCAN_CHAINS ?= build/flow/scan_chains.tsv
 
 GL_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GL_CELLS := $(addprefix $(GL_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
-  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v empty.v)
+  asap7sc7p5t_INVBUF_RVT_TT_201020.v asap7sc7p5t_OA_RVT_TT_201020.v asap7sc7p5t_SIMPLE_RVT_TT_201020.v)
 GL_MACROS := models/fakeram_256x128.sv models/fakeram7_64x256.sv
 
 .PHONY: scan-shift xreset mbist-gate
 
 # $(call gl_netlist,OUT): a copy of the netlist for simulation. The kit has
 # models of its RVT cells only, and the LVT and SLVT cells have the same
-# functions and pins, so the copy names them as RVT.
+# functions and pins, so the copy names them as RVT. Tap, fill and decap
+# cells hold no logic, and DECAPx2b and TAPCELL_WITH_FILLER have no model in
+# the kit, so the copy leaves all of them out.
+PHYSICAL_CELL := ^ (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ +\(\);$$
+
 define gl_netlist
 	@test -f "$(NETLIST)" || { echo "FAIL no netlist at '$(NETLIST)': run make place, or give NETLIST=FILE"; exit 1; }
-	sed -E 's/^( [A-Za-z0-9_]+)_ASAP7_75t_S?L /\1_ASAP7_75t_R /' $(NETLIST) > $(1)
+	sed -E -e '/$(PHYSICAL_CELL)/d' -e 's/^( [A-Za-z0-9_]+)_ASAP7_75t_S?L /\1_ASAP7_75t_R /' $(NETLIST) > $(1)
+	@echo "$(NETLIST): $$(grep -cE '$(PHYSICAL_CELL)' $(NETLIST)) tap, fill and decap cells left out"
 endef
 
 # $(call gl_run,TOP,LOG,SOURCES AND PLUSARGS): one simulation, its exit

@@ -44,18 +44,26 @@ proc result {item faults figure} {
   }
 }
 
+# Fill and decap cells, the LEF's spacers, go into the rows after routing to
+# close the gaps. They count in no figure, but they must keep out of the
+# macro halos like any other cell.
 set macros {}
 set cells {}
+set fill {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
+  set master [$inst getMaster]
+  if {[$master isBlock]} {
     lappend macros $inst
+  } elseif {[$master getType] eq "CORE_SPACER"} {
+    lappend fill $inst
   } else {
     lappend cells $inst
   }
 }
 
 # UTILIZATION
-# Standard cells, taps included, and macros over the core.
+# Standard cells and macros over the core. Taps and the clock-tree and hold
+# buffers count, fill and decap cells do not.
 set area 0.0
 foreach inst [concat $macros $cells] {
   set master [$inst getMaster]
@@ -68,6 +76,25 @@ if {abs($utilization - 53.0) > 3.0} {
   lappend faults "target 53% within 3 points"
 }
 result utilization $faults [format "%.1f%% of %.0f um2" $utilization $core_area]
+
+# SLVT SHARE
+# Every standard-cell instance counts, taps and ties included. Fill and decap
+# cells do not: their number follows the free space left in the rows, not the
+# logic, and after routing they would dilute the share. Macros have no
+# threshold flavour and are left out.
+set flavours {R 0 L 0 SL 0}
+foreach inst $cells {
+  if {[regexp {_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> flavour]} {
+    dict incr flavours $flavour
+  }
+}
+set share [expr {100.0 * [dict get $flavours SL] / [llength $cells]}]
+set faults {}
+if {$share > 35.0} {
+  lappend faults "target at most 35% of instances"
+}
+result slvt_share $faults [format "%.1f%% of %d cells on SLVT (LVT %d, RVT %d), %d fill and decap cells aside" \
+  $share [llength $cells] [dict get $flavours L] [dict get $flavours R] [llength $fill]]
 
 # MACROS
 # Each macro's band, edge and orientation follow the plan: the outer column
@@ -107,7 +134,7 @@ foreach macro $macros {
   set y0 [expr {[$box yMin] - $halo}]
   set x1 [expr {[$box xMax] + $halo}]
   set y1 [expr {[$box yMax] + $halo}]
-  foreach inst $cells {
+  foreach inst [concat $cells $fill] {
     set cell [$inst getBBox]
     if {[$cell xMin] < $x1 && [$cell xMax] > $x0 && [$cell yMin] < $y1 && [$cell yMax] > $y0} {
       lappend faults "[$inst getName] lies within $macro_halo um of [$macro getName]"
@@ -175,17 +202,35 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+
+# The decoder gives the layer of each wire segment, and after a via the
+# layer that the path goes on in.
+set decoder [odb::dbWireDecoder]
+set routed 0
+set highest 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
-  if {$wire ne "NULL" && [llength [$wire getGeometry]]} {
-    foreach shape [$wire getGeometry] {
-      if {[[$shape getTechLayer] getRoutingLevel] > $top_level} {
-        lappend faults "[$net getName] is routed on [[$shape getTechLayer] getName]"
-        break
-      }
+  if {$wire eq "NULL"} continue
+  incr routed
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer eq "NULL"} continue
+    set level [$layer getRoutingLevel]
+    if {$level > $highest} {
+      set highest $level
+    }
+    if {$level > $top_level} {
+      lappend faults "[$net getName] is routed on [$layer getName]"
+      break
     }
   }
+}
+if {$routed} {
+  set wires "$routed nets routed up to [[$tech findRoutingLayer $highest] getName]"
+} else {
+  set wires "no signal wires yet"
 }
 set mesh {}
 foreach net {VDD VSS} {
@@ -204,11 +249,11 @@ foreach layer {M8 M9} {
     lappend faults "no supply mesh on $layer"
   }
 }
-result routing_layers $faults "signals M1 to $top_signal, supply on [join [lsort $mesh] {, }]"
+result routing_layers $faults "signals M1 to $top_signal, $wires, supply on [join [lsort $mesh] {, }]"
 
 # SCAN CHAINS
 # Each chain is traced from scan_in[k] through the SI pins to scan_out[k],
-# looking through any buffers that repair put on the way.
+# looking through the buffers and hold buffers that repair put on the way.
 proc reach {net} {
   set found {}
   set nets [list $net]
@@ -224,7 +269,7 @@ proc reach {net} {
         dict set found latch $inst
       } elseif {[string match AND* $master]} {
         dict set found gate $inst
-      } elseif {[string match BUF* $master]} {
+      } elseif {[regexp {^(BUF|HB)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -291,7 +336,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set reached 1
       }
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
           lappend nets [[[$iterm getInst] findITerm Y] getNet]
         }
       }
