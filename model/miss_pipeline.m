@@ -11,6 +11,7 @@ const
   CONFIRM_REREADS_STATE: 1;
   UPDATE_EXPIRED_IN_PLACE: 1;
   CANCEL_ON_CHANGE: 1;
+  CANCEL_FROM_HANDSHAKE: 1;     -- 0 starts the cancel flag at the acceptance
   FREE_AFTER_WRITE: 2;          -- cycles from the install write to the free
   USE_EXPIRE: 1;
   USE_FLUSH: 1;
@@ -36,13 +37,15 @@ type
   WayRecord: record
     key: KeyOrNone;
     expired: boolean;
-    stale: boolean;             -- written by a fill accepted before a flush or lease step
+    stale: boolean;             -- written by a fill taken before a flush or lease step
   end;
 
   FillRecord: record
     tag: Entry;
     key: Key;
     install: boolean;
+    cancel: boolean;            -- the fill's cancel flag
+    withdrawn: boolean;         -- for the checks: a flush or lease step since the handshake
   end;
 
   ReadData: array [Way] of KeyOrNone;
@@ -78,7 +81,6 @@ var
     stage: EngineStage;
     data: ReadData;
     target: Way;
-    cancel: boolean;
   end;
   free_tag: EntryOrNone;
   free_hold: 0..FREE_AFTER_WRITE;
@@ -140,10 +142,10 @@ rule "cycle"
   & (answer != ENTRIES | !answer_install)
   & (!expire | (USE_EXPIRE = 1
                 & ((exists w: Way do way[w].key != 0 & !way[w].expired end)
-                   | engine.stage = CHECKED | engine.stage = COMPARE)))
+                   | fill_count > 0 | answer != ENTRIES)))
   & (!flush | (USE_FLUSH = 1
                & ((exists w: Way do way[w].key != 0 end)
-                  | engine.stage = CHECKED | engine.stage = COMPARE)))
+                  | fill_count > 0 | answer != ENTRIES)))
 ==>
 var
   old_entry: array [Entry] of EntryRecord;
@@ -172,6 +174,7 @@ var
   invalid: 0..2;
   victim_mru: Way;
   written: boolean;
+  cancelled: boolean;
 begin
   old_entry := entry;
   old_way := way;
@@ -216,7 +219,9 @@ begin
     for w: Way do
       engine.data[w] := old_way[w].key;
     end;
-    engine.cancel := false;
+    if CANCEL_FROM_HANDSHAKE = 0 then
+      fill_queue[0].cancel := false;
+    end;
     engine.stage := COMPARE;
   case COMPARE:
     present := 2;
@@ -246,10 +251,12 @@ begin
     engine.target := chosen;
     engine.stage := WRITE;
   case WRITE:
-    if head.install & !(CANCEL_ON_CHANGE = 1 & engine.cancel) then
+    -- A flush or lease step in the write cycle gates the write directly.
+    cancelled := head.cancel | flush | expire;
+    if head.install & !(CANCEL_ON_CHANGE = 1 & cancelled) then
       way[engine.target].key := head.key;
       way[engine.target].expired := false;
-      way[engine.target].stale := engine.cancel;
+      way[engine.target].stale := head.withdrawn;
       mru := engine.target;
       written := true;
     end;
@@ -264,9 +271,17 @@ begin
     engine.stage := IDLE;
   end;
 
-  -- A flush or lease step from the accept cycle on cancels the install.
-  if (engine.stage = COMPARE | engine.stage = WRITE) & (flush | expire) then
-    engine.cancel := true;
+  -- CANCEL FLAGS
+  -- A held fill records every flush or lease step from its handshake on,
+  -- because it can wait several cycles behind another fill before it is
+  -- accepted.
+  if flush | expire then
+    for i: FillIndex do
+      if i < fill_count then
+        fill_queue[i].cancel := true;
+        fill_queue[i].withdrawn := true;
+      end;
+    end;
   end;
 
   -- DELAYED FREE
@@ -462,6 +477,8 @@ begin
     fill_queue[fill_count].tag := answer;
     fill_queue[fill_count].key := pending[answer].key;
     fill_queue[fill_count].install := answer_install;
+    fill_queue[fill_count].cancel := flush | expire;
+    fill_queue[fill_count].withdrawn := flush | expire;
     fill_count := fill_count + 1;
     undefine pending[answer];
     pending[answer].valid := false;
@@ -537,7 +554,7 @@ invariant "waiters only on entries that will be filled"
     -> forall k: Key do entry[e].waiters[k] = 0 end
   end;
 
-invariant "no line installed by a fill accepted before a flush or lease step is live"
+invariant "no line installed by a fill taken before a flush or lease step is live"
   forall w: Way do
     !(way[w].key != 0 & !way[w].expired & way[w].stale)
   end;

@@ -13,7 +13,8 @@ MODEL_HAZARDS := \
   miss_pipeline,CONFIRM_REREADS_STATE,0,waiters.only.on.entries \
   miss_pipeline,UPDATE_EXPIRED_IN_PLACE,0,held.in.one.way \
   miss_pipeline,FREE_AFTER_WRITE,1,no.miss.is.pending.for.a.key.that.hits \
-  miss_pipeline,CANCEL_ON_CHANGE,0,installed.by.a.fill.accepted.before \
+  miss_pipeline,CANCEL_ON_CHANGE,0,installed.by.a.fill.taken.before \
+  miss_pipeline,CANCEL_FROM_HANDSHAKE,0,installed.by.a.fill.taken.before \
   miss_messages,DROP_UNEXPECTED_FILL,0,equal.key.for.an.entry.that.is.not.SENT \
   miss_messages,CHECK_FILL_KEY,0,resolves.a.waiter.of.another.key \
   miss_messages,FIRMWARE_TAKES_REPEATED_TAG,0,tag.that.the.manager.still.holds
