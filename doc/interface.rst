@@ -699,27 +699,33 @@ Fill against the pending-miss check in each cycle offset
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A new key is compared with the live miss entries in its compare cycle
-(cycle 4 of the hit path) and confirmed on the full key in the next (cycle
-5). Take a fill for the same key, taken at cycle ``f`` relative to the
-packet's beat 0:
+(cycle 4 of the hit path), and the confirm in the next cycle (cycle 5)
+reads their states again. A fill is accepted in a phase B cycle. With no
+other fill ahead of it, that is two cycles after its handshake when the
+handshake falls in phase B, and three when it falls in phase A. Take a fill
+for the same key with install = 1, taken at cycle ``f`` relative to the
+packet's beat 0, which arrives in phase B:
 
 .. list-table::
    :header-rows: 1
 
    * - Fill taken
+     - Accepted
      - Outcome
-   * - well before cycle 4, installed
-     - the lookup hits the installed key, or finds the entry still live
-       and is resolved at once
-   * - before cycle 4, not yet installed
-     - the entry is FILLED and the packet is resolved at once
-   * - in cycle 4
-     - the compare matches the fill itself, and the packet is resolved at
+   * - at cycle -2 or earlier
+     - at cycle 0 or earlier
+     - the install write comes before the key-store read in cycle 3, and
+       the lookup hits the installed key
+   * - at cycle -1 or 0
+     - at cycle 2
+     - the compare finds the entry FILLED, and the packet is resolved at
        once
-   * - in cycle 5
-     - the confirm stage matches the fill's tag, and the packet is
-       resolved at once
-   * - after cycle 5
+   * - at cycle 1 or 2
+     - at cycle 4
+     - the compare finds the entry SENT and the confirm finds it FILLED,
+       and the packet is resolved at once
+   * - at cycle 3 or later
+     - at cycle 6 or later
      - the packet has joined the entry as a waiter and is resolved by the
        fill
 

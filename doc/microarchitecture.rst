@@ -351,9 +351,10 @@ All signals below are in the ``clk`` domain unless named otherwise.
 a phase A cycle, so that the key-store read happens in phase A.
 ``lk_hold`` (level) from the lookup stops ``hdr_rx`` (no free miss entry).
 
-``flow_lookup`` with ``miss_tracker``: reserve, hash CAM, key confirm,
-waiter join, request and fill intake, as the miss rules of the plan state;
-this pair is designed together.
+``flow_lookup`` with ``miss_tracker``: reserve, full-key compare with every
+live entry, confirm, waiter join, request and fill intake, as the Miss and
+fill protocol notes give them cycle by cycle; this pair is designed
+together.
 
 Resolution into ``cpl_tracker``: ``res_valid``, ``res_slot[5:0]``,
 ``res_hit`` (action pointer known), ``res_ptr[7:0]``, ``res_tag[3:0]`` (the
@@ -387,6 +388,223 @@ event pulses for its counters. Its main-domain registers are reset by
 ``jtag_tap`` (``tck``) gives ``test_mode`` and ``bist_enable`` (levels);
 ``mbist_ctrl`` (``clk``) runs March C- over the 14 wrappers over a
 registered bus and returns ``bist_done`` and ``bist_fail[13:0]``.
+
+Window sums and checksum fold
+-----------------------------
+
+Boundary ``k`` is the window after op ``k-1`` and before op ``k``. Boundary
+0 is the shifter's output, and boundary ``N``, with ``N`` =
+``REWRITE_SLOTS``, is the window after the last op. An op that selects an
+accumulator adds ``S`` of the boundary after it and ``~S`` of the boundary
+before it, so each boundary adds ``S``, ``~S``, 0xFFFF or nothing to each
+accumulator, as the selects of the ops on either side of it ask.
+
+Each boundary's 64 words pass through end-around carry-save adders, three
+levels a cycle: 64 to 20 terms, 20 to 7, then 7 to 3. One more level and a
+16-bit prefix add with end-around carry resolve the three terms, and the sum
+joins the accumulators a cycle later. In the slots, slot ``k`` reduces
+boundary ``k`` to 20 terms, slot ``k+1`` to 7, slot ``k+2`` to 3, slot
+``k+3`` resolves it and slot ``k+4`` adds it. The accumulators stay as
+carry-save pairs of two 16-bit terms down the slots. The first slots keep
+no registers for sums, selects and accumulators that are still zero.
+
+Each slot passes these to the next, besides its window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Content after slot ``k``
+   * - ``first_terms``
+     - 20 x 16
+     - boundary ``k`` after the first reduction
+   * - ``second_terms``
+     - 7 x 16
+     - boundary ``k-1`` after the second
+   * - ``third_terms``
+     - 3 x 16
+     - boundary ``k-2`` after the third
+   * - ``resolved``
+     - 16
+     - sum of boundary ``k-3``
+   * - ``selects``
+     - 10
+     - accumulator bits of ops ``k`` to ``k-4``, newest low, A above B
+   * - ``acc_a``, ``acc_b``
+     - 32 each
+     - the CSUM constants of ops up to ``k`` and boundaries up to ``k-4``
+   * - ``target_a``, ``target_b``
+     - 8 each
+     - ``[7]`` target set, ``[6:0]`` offset of the latest CSUM op
+
+``csum_update`` finishes the sums of the last four boundaries and folds
+them with ``~HC`` in two stages of two cycles each. A stage leaves in its
+second cycle if the next stage can take the packet, and otherwise holds.
+Packets come at most every two cycles, so the next packet can enter a stage
+in the cycle the last one leaves. Its ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Port
+     - Dir
+     - Width
+     - Notes
+   * - ``in_valid``
+     - in
+     - 1
+     - the last slot holds a packet
+   * - ``in_window``
+     - in
+     - 1024
+     - boundary ``N``
+   * - ``in_first_terms``, ``in_second_terms``, ``in_third_terms``
+     - in
+     - 320, 112, 48
+     - boundaries ``N-1``, ``N-2`` and ``N-3``, partly reduced
+   * - ``in_resolved``
+     - in
+     - 16
+     - sum of boundary ``N-4``
+   * - ``in_selects``
+     - in
+     - 10
+     - accumulator bits of ops ``N-1`` to ``N-5``
+   * - ``in_acc_a``, ``in_acc_b``, ``in_target_a``, ``in_target_b``
+     - in
+     - 32, 32, 8, 8
+     - as from a slot
+   * - ``in_length``, ``in_meta``
+     - in
+     - 8, 64
+     - new header length, metadata
+   * - ``next_valid``
+     - in
+     - 1
+     - the packet buffer of ``hdr_tx`` is full
+   * - ``busy``
+     - out
+     - 1
+     - the reduce stage holds a packet that does not leave in this cycle
+   * - ``out_valid``
+     - out
+     - 1
+     - the fold stage is in its second cycle
+   * - ``out_window``
+     - out
+     - 1024
+     - boundary ``N``, checksum fields not yet written
+   * - ``out_pair_a``, ``out_pair_b``
+     - out
+     - 32 each
+     - ``~HC + acc`` of each side as a carry-save pair
+   * - ``out_target_a``, ``out_target_b``
+     - out
+     - 8 each
+     - as ``in_target_a`` and ``in_target_b``
+   * - ``out_user``
+     - out
+     - 72
+     - ``[7:0]`` new header length, ``[71:8]`` metadata
+
+The reduce stage registers its inputs as they are, except that each target
+offset is also decoded into a one-hot of the 16-bit word that holds the
+field's first byte. In its first cycle it reduces boundary ``N`` to 20
+terms, ``N-1`` to 7 and ``N-2`` to 3, resolves ``N-3``, adds ``N-4`` into
+each accumulator and reads each target field ``HC`` through the one-hot
+word. An odd offset takes the low byte of its word and the high byte of the
+next. These results are registered at the end of the cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Content
+   * - ``final_first``
+     - 20 x 16
+     - boundary ``N`` after the first reduction
+   * - ``last_second``
+     - 7 x 16
+     - boundary ``N-1`` after the second
+   * - ``prior_third``
+     - 3 x 16
+     - boundary ``N-2`` after the third
+   * - ``older_sum``
+     - 16
+     - sum of boundary ``N-3``
+   * - ``base``
+     - 2 x 32
+     - accumulators with boundary ``N-4``
+   * - ``held_field``
+     - 2 x 16
+     - ``HC`` of each side
+
+In its second cycle the stage adds ``~HC`` and boundary ``N-3`` into each
+accumulator, reduces boundary ``N`` to 7 terms and ``N-1`` to 3, and
+resolves ``N-2``. The results go straight into the fold stage:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Content
+   * - ``fold_window``
+     - 1024
+     - boundary ``N``
+   * - ``base_field``
+     - 2 x 32
+     - accumulators with ``~HC`` and boundaries up to ``N-3``
+   * - ``prior_sum``
+     - 16
+     - sum of boundary ``N-2``
+   * - ``final_second``
+     - 7 x 16
+     - boundary ``N`` after the second reduction
+   * - ``last_third``
+     - 3 x 16
+     - boundary ``N-1`` after the third
+   * - ``fold_selects``
+     - 6
+     - accumulator bits of ops ``N-1`` to ``N-3``
+   * - ``fold_target``
+     - 2 x 8
+     - the two targets
+   * - ``fold_user``
+     - 72
+     - new header length and metadata
+
+In the fold stage's first cycle boundary ``N-2`` joins each accumulator,
+boundary ``N-1`` is resolved and boundary ``N`` is reduced to 3 terms. These
+are registered at the end of the cycle:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Register
+     - Width
+     - Content
+   * - ``base_prior``
+     - 2 x 32
+     - accumulators with boundaries up to ``N-2``
+   * - ``last_sum``
+     - 16
+     - sum of boundary ``N-1``
+   * - ``final_third``
+     - 3 x 16
+     - boundary ``N`` after the third reduction
+
+In its second cycle boundary ``N-1`` and, where op ``N-1`` selects the
+side, the three terms of boundary ``N`` join the accumulator, which leaves
+as the carry-save pair of ``~HC + acc``.
+
+``hdr_tx`` registers the window and the pairs in its packet buffer. On the
+way to the output register it adds each pair with end-around carry in a
+prefix adder and writes the complement, ``HC' = ~(~HC + acc)``, into the
+target field. A wins where the two fields overlap, and a byte past offset
+127 is dropped.
 
 Resets and test lock
 --------------------

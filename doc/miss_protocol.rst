@@ -20,18 +20,24 @@ Rules for the RTL
 Cycles are counted from a lookup's key-store read, called R. R is a phase A
 cycle and is cycle 3 of the hit path, so R+1 is the way and key compare
 (cycle 4, phase B) and R+2 is the confirm (cycle 5, phase A). A fill is
-*accepted* in the cycle X in which the miss tracker marks its entry FILLED.
-X is always a phase B cycle. W is the cycle of a fill's key-store write.
+*taken* in the cycle H of its handshake on the fill port and *accepted* in
+the cycle X in which the miss tracker marks its entry FILLED. X is always a
+phase B cycle. W is the cycle of a fill's key-store write.
 
 Lookup side:
 
 1. A lookup is presented in R-1 (phase B). In that cycle it reserves the
-   lowest-numbered entry that is FREE in the registered state. When no entry
-   is free, ``lk_hold`` keeps it in ``hdr_rx`` until the next phase B cycle.
+   lowest-numbered entry that is FREE in the registered state. While no
+   entry is free, ``lk_hold`` keeps it in ``hdr_rx``, and it is presented
+   again in the first phase B cycle with a free entry.
    The reserved entry takes the lookup's key and hash at the end of R. After
    its read a lookup never stalls, so it always confirms in R+2.
-2. The valid bits, the lease check and the MRU bit are sampled in R+1, beside
-   the macro outputs. A hit writes its MRU flop in R+2, one cycle after the
+2. The set's valid bits and MRU bit are sampled into flops at the end of R,
+   from the key-store address of the read. The sample takes in a flush in R,
+   and no install write falls in a phase A cycle, so the compare in R+1 sees
+   the valid bits as they stand in R+1. A flush in R+1 clears them only
+   after the compare. The lease check is made in R+1 on the age read from
+   the macro. A hit writes its MRU flop in R+2, one cycle after the
    compare, to keep the write off the macro read path. A fill compare in R+2
    takes the hit's way directly. When a fill wrote the same set in R+1, the
    fill's way stays MRU and the hit does not mark.
@@ -68,10 +74,11 @@ Fill side:
    the tag before X, and the fill's key-store read takes the phase B port in
    X. A packet that confirms after X finds the entry FILLED (rule 4).
 7. The fill's compare is in X+1 (phase A) and its write W in X+2 (phase B).
-   The way is the valid way that holds the key, even when its age is below
-   the lease, else the lowest invalid way, else the way that is not MRU. The
-   write sets the valid bit, the age and MRU. A flush in W wins, so the new
-   line is invalid.
+   The valid and MRU bits of the fill's set are sampled at the end of X, as
+   for a lookup in rule 2. The way is the valid way that holds the key, even
+   when its age is below the lease, else the lowest invalid way, else the
+   way that is not MRU. The write sets the valid bit, the age and MRU. A
+   flush in W gates the write (rule 8), so no new line is valid.
 8. A flush or a change of the epoch cancels the install write of every fill
    that it meets from the fill's handshake on the fill port through W. Each
    fill held in the fill boundary registers carries a cancel flag, set by a
@@ -120,13 +127,15 @@ engine at the RTL's cycle timing, one rule firing per clock cycle. Its state
 holds the phase flop, the entries, one set of the key store with valid,
 expired and MRU flops and the pending MRU update of a hit, the four lookup
 stages, the request register, the manager's pending requests, the two fill
-boundary registers, the fill engine with its cancel flag, and the delayed
+boundary registers with a cancel flag each, the fill engine and the delayed
 free. Each cycle chooses its inputs: a new lookup and its key,
 ``miss_req_ready``, which request the manager answers and with which install
 flag, an expiry step (the model's lease step) that expires every valid line,
 and a flush. The expiry step and the flush can fall in any cycle with a valid
-line, and in X and X+1 of a fill. From X on, either one sets the fill
-engine's cancel flag, as a flush or an epoch change does in the RTL.
+line, and in any cycle from a fill's handshake H through its write W. Either
+one sets the cancel flag of every fill held in the boundary registers and of
+the fill taken in that cycle, and one in W gates the write, as a flush or an
+epoch change does in the RTL.
 
 Both models check:
 
@@ -134,7 +143,7 @@ Both models check:
   key is valid in both ways;
 * data: every packet resolves with the pointer of a fill for its own key, or
   of the cache line that was valid for it when it was read. In the pipeline
-  model no line installed by a fill accepted in or before the cycle of a
+  model no line installed by a fill taken in or before the cycle of a
   flush or expiry step is valid and unexpired after it;
 * order: no entry is freed with a waiter, no waiter sits on an entry that is
   not ALLOC or SENT, and no miss is pending for a key that hits. The pipeline
@@ -151,8 +160,9 @@ key's fill or line shows up as a wrong pointer.
 Results
 -------
 
-The runs below were made with ``make model`` and ``make model-hazards``.
-State counts are exact, times are wall clock on four threads.
+The runs below were made with ``make model`` and ``make model-hazards`` on
+the models of commit 07e62b1. State counts are exact, times are wall clock
+on four threads of a shared machine.
 
 .. list-table::
    :header-rows: 1
@@ -171,9 +181,9 @@ State counts are exact, times are wall clock on four threads.
      - no error
    * - ``miss_pipeline``
      - 3 entries, 3 keys, 4 lookups, one set, 2 fill registers
-     - 238,987
-     - 1,326,769
-     - 55 s
+     - 332,587
+     - 2,623,171
+     - 64 s
      - no error
 
 We run the pipeline model with 3 entries, because a lookup in flight always
@@ -204,6 +214,10 @@ table, and each one is a case in ``tests/cases/miss_protocol_cases.txt``.
      - a flush in X+1 clears the set, and the write in W then makes a line
        from before the flush valid
      - MP-9
+   * - cancel flag from the handshake (rule 8), started at X instead
+     - a flush in the fill's check cycle X-1, after its handshake, is
+       missed, and the write in W makes a line from before the flush valid
+     - MP-10
    * - drop of a fill for an entry not in SENT (rule 5)
      - after a reset, a fill from before it arrives for an entry in ALLOC
        with the same key
@@ -216,17 +230,18 @@ table, and each one is a case in ``tests/cases/miss_protocol_cases.txt``.
      - after a reset, a tag is requested while the manager still holds it
      - MP-7
 
-The cancel of rule 8 fails the same way with the flush turned off, through
-the expiry step alone. The RTL cancels from the fill's handshake on, which
-is earlier than the model's flag. The fills run of the testbench checks the
-whole span at the ports, with a fill taken at every cycle from 4 before to 12
-after the start of a FLUSH and of an EPOCH_ADVANCE write.
+Both cancel hazards of rule 8 also fail with the flush turned off, through
+the expiry step alone. At the ports, the fills run of the testbench checks
+the whole span, with a fill taken at every cycle from 4 before to 12 after
+the start of a FLUSH and of an EPOCH_ADVANCE write, alone and one cycle
+behind another fill.
 
-Freeing later than W+1, at the end of W+2, passes (327,676 states, 84 s on two
-threads). A lookup that compares in W+2 finds the entry FILLED, but its
-confirm in W+3 reads the state again, finds it FREE and starts a new miss,
-which is right when the line was not installed. Rule 10 therefore gives the
-earliest safe free, and a later one only costs entries.
+Freeing later than W+1, at the end of W+2, passes (441,286 states, 77 s on
+four threads, models of commit 07e62b1). A lookup that compares in W+2 finds
+the entry FILLED, but its confirm in W+3 reads the state again, finds it
+FREE and starts a new miss, which is right when the line was not installed.
+Rule 10 therefore gives the earliest safe free, and a later one only costs
+entries.
 
 Three hazards of the earlier, plan-based model no longer apply, and we
 dropped them:
@@ -256,12 +271,12 @@ What the models leave out
   modelled. It stands for an EPOCH_ADVANCE and a ``LEASE`` write of the new
   epoch in one cycle, and its cancel is that of the epoch change. A
   ``LEASE`` write alone, which cancels nothing, a ``LEASE`` write that lowers
-  the lease, and a fill accepted between the advance and the ``LEASE`` write
+  the lease, and a fill taken between the advance and the ``LEASE`` write
   are not modelled. The epoch wrap is a flush.
-* The cancel flag is set from X on. A fill that is still in the fill
-  boundary registers at a flush or an expiry step is accepted after it and
-  installs, and the models accept that. The RTL cancels such a fill too,
-  and only the testbench checks that span.
+* A flush or an epoch change is a pulse in one cycle. The ``CTRL`` write
+  that makes it, its path from the AXI4-Lite domain and its B response are
+  not modelled, so the rule at the ports, which is judged by the write's
+  handshake and B response, is checked by the testbench alone.
 * The pointer is a function of the key. A firmware change of a flow's pointer
   is not modelled.
 * The pipeline model has no reset. Resets and stale fills are in the message

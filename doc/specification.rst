@@ -36,9 +36,10 @@ A packet passes through these steps:
 - ``action_fetch`` reads the window back from the header buffer and the
   two-word action record from the action store.
 - ``encap_shifter`` pops and pushes tunnel headers, the rewrite slots apply
-  one micro-op each, and ``csum_update`` folds the checksum changes into
-  their fields.
-- ``hdr_tx`` sends the two beats with the new header length in TUSER.
+  one micro-op each, and ``csum_update`` folds the checksum changes with the
+  old value of each target field.
+- ``hdr_tx`` writes the new checksum fields and sends the two beats with the
+  new header length in TUSER.
 
 Firmware loads action records and reads counters over AXI4-Lite. The
 flow-table manager owns the full flow table and answers every miss with a
@@ -187,8 +188,10 @@ every cycle. Phase A is the cycle with ``phase_a`` = 1.
 
 A packet whose first beat arrives in phase A waits one cycle in ``hdr_rx``,
 so that its key-store read falls in phase A. Back-to-back packets keep
-their phase, and the rate is unchanged. A head slot resolved by a fill
-waits for the next phase A.
+their phase, and the rate is unchanged. A hit on the next head slot goes
+straight into the head register. A head slot resolved by a fill enters the
+head register in the cycle after the fill is accepted and is taken in the
+phase B cycle after that.
 
 The hit path, counted from the cycle in which beat 0 is accepted on
 ``hdr_in``, with no contention and ``hdr_out_tready`` high:
@@ -201,49 +204,72 @@ The hit path, counted from the cycle in which beat 0 is accepted on
      - Stage
    * - 0
      - B
-     - beat 0 registered with key and metadata
+     - beat 0 taken into a boundary register
    * - 1
      - A
-     - beat 1 registered, slot allocated, CRC stage 1
+     - beat 0 held with key and metadata, CRC stage 1; beat 1 taken
    * - 2
      - B
-     - hash registered, window written to the header buffer
+     - CRC stage 2, slot allocated, miss entry reserved, window written to
+       the header buffer
    * - 3
      - A
-     - key-store read at ``hash[7:0]``, miss entry reserved
+     - key-store read at ``hash[7:0]``, valid and MRU bits of the set
+       sampled, key written into the reserved entry
    * - 4
      - B
-     - way compare, valid bits and lease; hash compared with the 16
-       pending misses and this cycle's fill
+     - way compare and lease; full key compared with every live miss
+       entry
    * - 5
      - A
-     - full-key confirm of a hash match, also against this cycle's fill;
-       slot resolved
+     - confirm against the entry states; slot resolved, a hit on the next
+       head slot loaded into the head register
    * - 6
      - B
-     - head slot selected and taken
+     - head slot taken
    * - 7
      - A
      - header-buffer read and action-store word 0 read
    * - 8
      - B
-     - action-store word 1 read; shifter on the window and word 0
+     - action-store word 1 read; first rotation level on the window, push
+       and pop lengths from word 0
    * - 9
      - A
-     - shifter, template from word 1 inserted
+     - six more rotation levels, template from word 1 merged, new header
+       length
    * - 10 to 13
      -
-     - rewrite slots 0 to 3, one stage each
-   * - 14
+     - rewrite slots 0 to 3, one stage each, with three carry-save levels
+       of the window sums in each
+   * - 14, 15
      -
-     - checksum fold, new header length
-   * - 15
+     - checksum reduce stage: window sums continued, target field read,
+       accumulators advanced
+   * - 16, 17
      -
-     - beat 0 on ``hdr_out`` (beat 1 in cycle 16)
+     - checksum fold stage, with its own window register: last window sums
+       and the fold into carry-save pairs
+   * - 18
+     -
+     - send buffer: end-around add of each pair, complement written into
+       its target field
+   * - 19
+     -
+     - beat 0 on ``hdr_out`` (beat 1 in cycle 20)
 
-The hit latency is 15 cycles, or 16 when beat 0 arrives in phase A. The
-specification's limit is 24, which leaves 8 cycles for stages that timing
-may need. Each added rewrite slot adds one cycle, so 5 slots give 16 or 17.
+The hit latency is 19 cycles, or 20 when beat 0 arrives in phase A. The
+bench's latency run measures 19 and 20 on the RTL of commit 8af9560 and
+gives ``hit_latency_cycles`` 20, the worse of the two (CI run of commit
+8af9560). The specification's limit is 24, which leaves 4 cycles for
+stages that timing may need. Each added rewrite slot adds one cycle, so 5
+slots give 20 or 21.
+
+The window sums advance by at most three full-adder levels a cycle, so the
+checksum fold ends four cycles after the last slot. It runs as two stages
+of two cycles each. A register may hold a packet for two cycles at most at
+the full rate, so the fold stage keeps a window register of its own. The
+Microarchitecture notes give both stages.
 
 The packet rate follows from the macros. At full rate each group makes one
 access in each phase, and the input and output ports carry a beat in every
@@ -266,17 +292,18 @@ them cycle by cycle, with the models' results):
 - An entry is freed only when its install write is done, no waiter is left
   unresolved, and every lookup whose key-store read came before that write
   has passed its confirm stage.
-- A new key is compared by hash with every live entry and with the fill
-  accepted in the same cycle. A hash match is confirmed on the full key one
-  cycle later, and the confirm stage also compares its tag with the fill
-  accepted in that cycle. A confirmed match on a SENT entry joins it as a
-  waiter. On FILLED, or on a fill accepted in either cycle, the packet is
-  resolved at once. A hash match with a different key uses the reserved
-  entry.
-- Each fill does its read, compare and write in phase B cycles, one fill at
-  a time. The key's own way is updated in place if present (an expired copy
-  too), else an invalid way is taken, else the way that is not most
-  recently used. A key is never held in both ways.
+- A new key is compared on the full key with every live entry in the cycle
+  after its key-store read. The confirm in the next cycle reads the entry
+  states again. A match on an ALLOC or SENT entry joins it as a waiter, a
+  match on a FILLED entry resolves the packet at once, and with no match
+  the reserved entry becomes ALLOC. Fills are accepted only in phase B and
+  the confirm is in phase A, so a fill accepted in the compare cycle has
+  made its entry FILLED by the confirm.
+- Each fill does its read and write in phase B cycles, with its compare in
+  the phase A cycle between, one fill at a time. The key's own way is
+  updated in place if present (an expired copy too), else an invalid way is
+  taken, else the way that is not most recently used. A key is never held
+  in both ways.
 - A fill is taken only by a SENT entry that holds the echoed key. Any
   other fill is dropped and counted. This covers fills that arrive after a
   main reset for misses sent before it.
