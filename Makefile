@@ -23,7 +23,7 @@ SDC := constraints/talc_fcap.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 PLACED := $(FLOW_DIR)/6_detail_place
 
-.PHONY: synth place equiv early checks picture congestion ci signoff FORCE
+.PHONY: synth place cts route gds views bumps equiv early checks picture congestion ci signoff FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -59,8 +59,34 @@ $(eval $(call stage,3_scan_swap,$(FLOW_DIR)/2_pdn.odb,scan_swap))
 $(eval $(call stage,4_place,$(FLOW_DIR)/3_scan_swap.odb,place))
 $(eval $(call stage,5_scan_stitch,$(FLOW_DIR)/4_place.odb,scan_stitch))
 $(eval $(call stage,6_detail_place,$(FLOW_DIR)/5_scan_stitch.odb,detail_place))
+$(eval $(call stage,7_cts,$(FLOW_DIR)/6_detail_place.odb,cts))
+$(eval $(call stage,8_route,$(FLOW_DIR)/7_cts.odb,route))
 
 place: $(PLACED).odb
+
+# LAYOUT AFTER PLACEMENT
+ROUTED := $(FLOW_DIR)/8_route
+
+cts: $(FLOW_DIR)/7_cts.odb
+
+route: $(ROUTED).odb
+
+# The GDS takes the kit's cell layouts into the routed DEF. The fakeram
+# macros ship no layout and stay empty cells, as in the kit's own flow.
+CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+LAYOUT_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+  $(PLATFORM)/lef/fakeram_256x128.lef $(PLATFORM)/lef/fakeram7_64x256.lef
+
+gds: $(FLOW_DIR)/final.gds
+
+$(FLOW_DIR)/final.def: $(ROUTED).odb
+	cp $(ROUTED).def $@
+
+$(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py
+	klayout -zz -r flow/gds_merge.py -rd design_def=$< -rd design_gds=$@ \
+	  -rd technology=$(PLATFORM)/KLayout/asap7.lyt -rd lefs="$(LAYOUT_LEFS)" \
+	  -rd cell_gds="$(CELL_GDS)" -rd allow_empty="fakeram*" > $(FLOW_DIR)/final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final_gds.log; exit 1; }
+	tail -3 $(FLOW_DIR)/final_gds.log
 
 picture: $(PLACED).png
 
@@ -86,24 +112,39 @@ $(EQUIV_DIR)/pass: $(EQUIV_DIR)/inputs
 	$(call equivalence,$(EQUIV_DIR)/run,$(PLACED).v,$(RTL))
 	touch $@
 
+# MACRO VIEWS
+VIEW_DIR := $(BUILD)/views
+VIEWS := $(VIEW_DIR)/fakeram_256x128.lib $(VIEW_DIR)/fakeram7_64x256.lib
+
+views: $(VIEWS)
+
+$(VIEW_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib flow/macro_views.py
+	@mkdir -p $(@D)
+	python3 flow/macro_views.py $< $@
+
+# The bump feed points of signoff/talc_fcap.toml, printed from the grid.
+bumps: $(FLOW_DIR)/2_pdn.odb
+	$(call layout_check,flow/bump_sources.tcl,$(FLOW_DIR)/bumps.log)
+
 # SIGN-OFF
 # The early run holds the constraints and taps of the placed layout.
 early: $(PLACED).odb
 	signoff run signoff/talc_fcap.toml --early $(PLACED).def
 
 # The mutants repeat every bench run once for each drawn mutant, so this
-# step takes about 20 minutes beside the layout.
+# step takes about 20 minutes beside the layout. Coverage joins it from RTL
+# freeze on.
 sources:
-	signoff run signoff/talc_fcap.toml --only lock,design,bench,mutants -j 6
+	signoff run signoff/talc_fcap.toml --only lock,design,bench,mutants,coverage -j 6
 
 checks: $(PLACED).odb
 	@mkdir -p $(CHECK_DIR)
 	$(call layout_check,checks/layout_targets.tcl,$(CHECK_DIR)/layout_targets.log)
 
-# The whole flow to GDS and every sign-off check. Stages after placement are
-# not written yet, so this stops at the checks that need them.
-signoff: place
-	signoff run signoff/talc_fcap.toml
+# The whole flow to GDS and every sign-off check. Four jobs keep the run
+# within the machine's memory at this size.
+signoff: gds views synth
+	signoff run signoff/talc_fcap.toml -j 4
 
 # CI
 # The bench runs beside the layout. Once placement is done, the equivalence

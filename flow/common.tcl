@@ -1,9 +1,15 @@
 source flow/settings.tcl
 set_thread_count $::env(NUM_CORES)
 
+# Setup is repaired at the slow corner and hold at both. The macros have one
+# view, which serves both corners.
 proc read_libraries {} {
+  define_corners slow fast
   foreach lib [concat $::slow_libs $::macro_libs] {
-    read_liberty $lib
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::fast_libs $::macro_libs] {
+    read_liberty -corner fast $lib
   }
 }
 
@@ -45,11 +51,24 @@ proc save_checkpoint {name} {
 }
 
 # CHECKS
+# Inputs that the design never reads have no path and are left out.
 proc check_unconstrained {} {
-  with_output_to_variable report { check_setup -unconstrained_endpoints }
-  if {[string trim $report] ne ""} {
-    puts $report
-    error "unconstrained endpoints"
+  with_output_to_variable report { check_setup -unconstrained_endpoints -verbose }
+  set block [ord::get_db_block]
+  set faults {}
+  foreach line [split $report \n] {
+    set name [string trim $line]
+    if {$name eq "" || [string match {*unconstrained endpoints*} $name]} continue
+    set port [$block findBTerm $name]
+    if {$port ne "NULL" && [$port getIoType] eq "INPUT"} {
+      set net [$port getNet]
+      if {$net eq "NULL" || ![llength [$net getITerms]]} continue
+    }
+    lappend faults $name
+  }
+  if {[llength $faults]} {
+    puts [join $faults \n]
+    error "[llength $faults] unconstrained endpoints"
   }
 }
 

@@ -27,7 +27,9 @@ source $platform/openRoad/make_tracks.tcl
 
 # MACROS
 # Each macro sits flush with the core edge of its band, pins toward the
-# centre, and on the M4 track grid so that its pins meet the tracks.
+# centre, and on the M4 track grid so that its pins meet the tracks. Macros
+# in a column stand a gap apart, because a pin at the edge of one is too close
+# to the obstruction of the next for the router.
 set band_top(key) $core_top
 set band_top(buffer) [expr {$core_top - $key_band_height}]
 set band_top(action) [expr {$band_top(buffer) - $buffer_band_height}]
@@ -45,7 +47,7 @@ foreach inst [$block getInsts] {
   lassign [lrange $macro_plan $at+1 $at+3] band side index
   set width [ord::dbu_to_microns [$master getWidth]]
   set height [ord::dbu_to_microns [$master getHeight]]
-  set y [expr {floor(($band_top($band) - ($index + 1) * $height) / $macro_track_pitch + 1e-6) * $macro_track_pitch}]
+  set y [expr {floor(($band_top($band) - ($index + 1) * ($height + $macro_gap)) / $macro_track_pitch + 1e-6) * $macro_track_pitch}]
   switch $side {
     west - west_outer { set x $core_left; set orient MY }
     east - east_outer { set x [expr {$core_right - $width}]; set orient R0 }

@@ -7,8 +7,10 @@ set macro_masters {fakeram_256x128 fakeram7_64x256}
 set macro_lefs [lmap master $macro_masters { string cat $platform/lef/$master.lef }]
 
 set slow_libs {}
+set fast_libs {}
 foreach vt {RVT LVT SLVT} {
-  lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2*.lib*]
+  lappend slow_libs {*}[glob $lib_dir/asap7sc7p5t_*_${vt}_SS_nldm_2\[12\]*.lib*]
+  lappend fast_libs {*}[glob $lib_dir/asap7sc7p5t_*_${vt}_FF_nldm_2\[12\]*.lib*]
 }
 set macro_libs [lmap master $macro_masters { string cat $lib_dir/$master.lib }]
 
@@ -18,12 +20,15 @@ set stage_dir build/flow
 
 # FLOORPLAN
 set site asap7sc7p5t
-set core_sites 2482          ;# 134.028 um
-set core_rows 1740           ;# 469.8 um
+# Cells, taps and macros of the placed design at RTL freeze (43,217 um2)
+# over 53% utilization give 81,500 um2 of core at 3.5 to 1.
+set core_sites 2826          ;# 152.604 um
+set core_rows 1978           ;# 534.06 um
 set core_margin 1.08
-set key_band_height 252.0
-set buffer_band_height 94.0
-set action_band_height 84.0
+set macro_gap 1.0
+set key_band_height 255.0     ;# three 84 um macros and their gaps
+set buffer_band_height 95.6   ;# two 46.8 um macros
+set action_band_height 85.0
 set pin_channel 4.0
 set macro_halo 2.0
 set macro_track_pitch 0.048  ;# M4, the macros' pin layer
@@ -43,7 +48,7 @@ set macro_plan {
 # PINS
 set pin_layer_horizontal M6
 set pin_layers_vertical {M5 M7}
-set west_pin_band {200 270}  ;# AXI4-Lite, TAP, clocks and resets
+set west_pin_band {232 302}  ;# AXI4-Lite, TAP, clocks and resets
 
 # POWER GRID
 # Bumps stand at 50 um in both directions about the core centre, VDD and VSS
@@ -82,3 +87,25 @@ set clock_ports {clk clk_lite tck}
 # M1 holds the cells' own pins and rails, so signal routes start on M2.
 set signal_layers M2-M7
 set clock_layers M4-M7
+
+# CLOCK TREE
+set macro_clock_pin clk
+set clock_wire_layer M5
+set clock_root_buffer BUFx12f_ASAP7_75t_R
+set clock_buffers {BUFx4_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+set clock_cluster_size 24
+set clock_cluster_diameter 40
+set clock_balance_buffer BUFx4_ASAP7_75t_R
+set clock_balance_step 20
+set macro_clock_buffer BUFx4_ASAP7_75t_R
+set macro_clock_lead 40
+set macro_buffer_delay 25
+set macro_tap_window 20
+set setup_margin 10
+set hold_margin 5
+set route_adjustment 0.25
+# Each flavour's rows need fillers of their own implant.
+set fill_cells {}
+foreach vt {R L SL} {
+  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+}

@@ -1,5 +1,8 @@
 include = "signoff/talc_fcap.limits.toml"
 design = "design.json"
+# About 160,000 placed cells and 300,000 fillers: every tool gets four times
+# its usual time.
+patience = 4
 related_clocks = [["clk", "clk_lite"]]
 
 [files]
@@ -21,13 +24,18 @@ name = "mbist"
 sdc = ["constraints/talc_fcap.sdc"]
 
 # MACROS
+# The views are run-time copies of the kit's, without their power groups
+# (make views), so that each macro's power counts once, at the figure that
+# the limits give.
 [[macro]]
 name = "fakeram_256x128"
 model = ["models/fakeram_256x128.sv"]
+lib = { slow = "build/views/fakeram_256x128.lib", typical = "build/views/fakeram_256x128.lib", fast = "build/views/fakeram_256x128.lib" }
 
 [[macro]]
 name = "fakeram7_64x256"
 model = ["models/fakeram7_64x256.sv"]
+lib = { slow = "build/views/fakeram7_64x256.lib", typical = "build/views/fakeram7_64x256.lib", fast = "build/views/fakeram7_64x256.lib" }
 
 # SCAN
 [[inserted]]
@@ -100,39 +108,41 @@ reason = "IEEE 1149.1 has TRST* clear the TAP state, instruction, test_mode and 
 # POWER
 # Bumps at 50 um in both directions about the core centre, VDD and VSS
 # alternating. Each feeds the M9 strap of its own net under its 16 um pad.
+# The sources below are printed by flow/bump_sources.tcl (make bumps) from
+# the power grid of the current outline.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 15.294, 4.98], ["M9", 15.294, 10.98], ["M9", 15.294, 16.98],
-  ["M9", 15.294, 104.98], ["M9", 15.294, 110.98], ["M9", 15.294, 116.98],
-  ["M9", 15.294, 204.98], ["M9", 15.294, 210.98], ["M9", 15.294, 216.98],
-  ["M9", 15.294, 304.98], ["M9", 15.294, 310.98], ["M9", 15.294, 316.98],
-  ["M9", 15.294, 404.98], ["M9", 15.294, 410.98], ["M9", 15.294, 416.98],
-  ["M9", 65.294, 54.98], ["M9", 65.294, 60.98], ["M9", 65.294, 66.98],
-  ["M9", 65.294, 154.98], ["M9", 65.294, 160.98], ["M9", 65.294, 166.98],
-  ["M9", 65.294, 254.98], ["M9", 65.294, 260.98], ["M9", 65.294, 266.98],
-  ["M9", 65.294, 354.98], ["M9", 65.294, 360.98], ["M9", 65.294, 366.98],
-  ["M9", 65.294, 454.98], ["M9", 65.294, 460.98], ["M9", 65.294, 466.98],
-  ["M9", 115.294, 4.98], ["M9", 115.294, 10.98], ["M9", 115.294, 16.98],
-  ["M9", 115.294, 104.98], ["M9", 115.294, 110.98], ["M9", 115.294, 116.98],
-  ["M9", 115.294, 204.98], ["M9", 115.294, 210.98], ["M9", 115.294, 216.98],
-  ["M9", 115.294, 304.98], ["M9", 115.294, 310.98], ["M9", 115.294, 316.98],
-  ["M9", 115.294, 404.98], ["M9", 115.294, 410.98], ["M9", 115.294, 416.98],
+  ["M9", 24.582, 37.110], ["M9", 24.582, 43.110], ["M9", 24.582, 49.110],
+  ["M9", 24.582, 137.110], ["M9", 24.582, 143.110], ["M9", 24.582, 149.110],
+  ["M9", 24.582, 237.110], ["M9", 24.582, 243.110], ["M9", 24.582, 249.110],
+  ["M9", 24.582, 337.110], ["M9", 24.582, 343.110], ["M9", 24.582, 349.110],
+  ["M9", 24.582, 437.110], ["M9", 24.582, 443.110], ["M9", 24.582, 449.110],
+  ["M9", 74.582, 87.110], ["M9", 74.582, 93.110], ["M9", 74.582, 99.110],
+  ["M9", 74.582, 187.110], ["M9", 74.582, 193.110], ["M9", 74.582, 199.110],
+  ["M9", 74.582, 287.110], ["M9", 74.582, 293.110], ["M9", 74.582, 299.110],
+  ["M9", 74.582, 387.110], ["M9", 74.582, 393.110], ["M9", 74.582, 399.110],
+  ["M9", 74.582, 487.110], ["M9", 74.582, 493.110], ["M9", 74.582, 499.110],
+  ["M9", 124.582, 37.110], ["M9", 124.582, 43.110], ["M9", 124.582, 49.110],
+  ["M9", 124.582, 137.110], ["M9", 124.582, 143.110], ["M9", 124.582, 149.110],
+  ["M9", 124.582, 237.110], ["M9", 124.582, 243.110], ["M9", 124.582, 249.110],
+  ["M9", 124.582, 337.110], ["M9", 124.582, 343.110], ["M9", 124.582, 349.110],
+  ["M9", 124.582, 437.110], ["M9", 124.582, 443.110], ["M9", 124.582, 449.110],
 ]
 sources.VSS = [
-  ["M9", 20.894, 54.98], ["M9", 20.894, 60.98], ["M9", 20.894, 66.98],
-  ["M9", 20.894, 154.98], ["M9", 20.894, 160.98], ["M9", 20.894, 166.98],
-  ["M9", 20.894, 254.98], ["M9", 20.894, 260.98], ["M9", 20.894, 266.98],
-  ["M9", 20.894, 354.98], ["M9", 20.894, 360.98], ["M9", 20.894, 366.98],
-  ["M9", 20.894, 454.98], ["M9", 20.894, 460.98], ["M9", 20.894, 466.98],
-  ["M9", 70.894, 4.98], ["M9", 70.894, 10.98], ["M9", 70.894, 16.98],
-  ["M9", 70.894, 104.98], ["M9", 70.894, 110.98], ["M9", 70.894, 116.98],
-  ["M9", 70.894, 204.98], ["M9", 70.894, 210.98], ["M9", 70.894, 216.98],
-  ["M9", 70.894, 304.98], ["M9", 70.894, 310.98], ["M9", 70.894, 316.98],
-  ["M9", 70.894, 404.98], ["M9", 70.894, 410.98], ["M9", 70.894, 416.98],
-  ["M9", 120.894, 54.98], ["M9", 120.894, 60.98], ["M9", 120.894, 66.98],
-  ["M9", 120.894, 154.98], ["M9", 120.894, 160.98], ["M9", 120.894, 166.98],
-  ["M9", 120.894, 254.98], ["M9", 120.894, 260.98], ["M9", 120.894, 266.98],
-  ["M9", 120.894, 354.98], ["M9", 120.894, 360.98], ["M9", 120.894, 366.98],
-  ["M9", 120.894, 454.98], ["M9", 120.894, 460.98], ["M9", 120.894, 466.98],
+  ["M9", 30.182, 87.110], ["M9", 30.182, 93.110], ["M9", 30.182, 99.110],
+  ["M9", 30.182, 187.110], ["M9", 30.182, 193.110], ["M9", 30.182, 199.110],
+  ["M9", 30.182, 287.110], ["M9", 30.182, 293.110], ["M9", 30.182, 299.110],
+  ["M9", 30.182, 387.110], ["M9", 30.182, 393.110], ["M9", 30.182, 399.110],
+  ["M9", 30.182, 487.110], ["M9", 30.182, 493.110], ["M9", 30.182, 499.110],
+  ["M9", 80.182, 37.110], ["M9", 80.182, 43.110], ["M9", 80.182, 49.110],
+  ["M9", 80.182, 137.110], ["M9", 80.182, 143.110], ["M9", 80.182, 149.110],
+  ["M9", 80.182, 237.110], ["M9", 80.182, 243.110], ["M9", 80.182, 249.110],
+  ["M9", 80.182, 337.110], ["M9", 80.182, 343.110], ["M9", 80.182, 349.110],
+  ["M9", 80.182, 437.110], ["M9", 80.182, 443.110], ["M9", 80.182, 449.110],
+  ["M9", 130.182, 87.110], ["M9", 130.182, 93.110], ["M9", 130.182, 99.110],
+  ["M9", 130.182, 187.110], ["M9", 130.182, 193.110], ["M9", 130.182, 199.110],
+  ["M9", 130.182, 287.110], ["M9", 130.182, 293.110], ["M9", 130.182, 299.110],
+  ["M9", 130.182, 387.110], ["M9", 130.182, 393.110], ["M9", 130.182, 399.110],
+  ["M9", 130.182, 487.110], ["M9", 130.182, 493.110], ["M9", 130.182, 499.110],
 ]

@@ -1,0 +1,56 @@
+source flow/common.tcl
+open_checkpoint 7_cts
+set_routing_layers -signal $signal_layers -clock $clock_layers
+set ::clock_tree_built 1
+read_constraints
+
+# GLOBAL ROUTE
+set_global_routing_layer_adjustment $signal_layers $route_adjustment
+global_route -congestion_iterations 100 -congestion_report_file $stage_dir/8_congestion.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# REPAIR ON GLOBAL ROUTES
+global_route -start_incremental
+repair_design
+repair_timing -setup -setup_margin $setup_margin
+# The kit's delay cells are barred with the other weak cells, but they mend
+# hold with fewer cells than buffers do.
+set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $hold_cells
+repair_timing -hold -hold_margin $hold_margin
+set_dont_use $hold_cells
+detailed_placement
+global_route -end_incremental -congestion_report_file $stage_dir/8_congestion_repair.rpt
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/8_route_drc.rpt -droute_end_iter 64 -verbose 1
+
+# FILL
+filler_placement $fill_cells
+check_placement -verbose
+
+# CHECKS
+check_supplies
+check_macros
+check_antennas
+
+save_checkpoint 8_route
+write_verilog $stage_dir/8_route.v
+
+# TIMING
+# Extraction drops the router's patches, so it comes after the checkpoint.
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+report_clock_skew
+report_checks -path_delay max -group_path_count 10 -format end
+report_checks -path_delay min -group_path_count 10 -format end
+report_checks -path_delay max -digits 1
+report_check_types -max_slew -max_capacitance -max_fanout
