@@ -253,7 +253,8 @@ result routing_layers $faults "signals M1 to $top_signal, $wires, supply on [joi
 
 # SCAN CHAINS
 # Each chain is traced from scan_in[k] through the SI pins to scan_out[k],
-# looking through the buffers and hold buffers that repair put on the way.
+# looking through the buffers, hold buffers and inverter pairs that repair
+# put on the way. The shift simulation checks the polarity.
 proc reach {net} {
   set found {}
   set nets [list $net]
@@ -268,8 +269,8 @@ proc reach {net} {
       } elseif {[string match DLL* $master]} {
         dict set found latch $inst
       } elseif {[string match AND* $master]} {
-        dict set found gate $inst
-      } elseif {[regexp {^(BUF|HB)} $master]} {
+        dict lappend found gate $inst
+      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -327,16 +328,18 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
     set found [reach [[$inst findITerm QN] getNet]]
   }
   set reached 0
+  set nets {}
   if {[dict exists $found gate]} {
-    set out [[dict get $found gate] findITerm Y]
-    set nets [list [$out getNet]]
+    foreach gate [dict get $found gate] {
+      lappend nets [[$gate findITerm Y] getNet]
+    }
     while {[llength $nets]} {
       set nets [lassign $nets net]
       if {[llength [$net getBTerms]] && [[lindex [$net getBTerms] 0] getName] eq "scan_out\[$chain\]"} {
         set reached 1
       }
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
           lappend nets [[[$iterm getInst] findITerm Y] getNet]
         }
       }
