@@ -1,13 +1,13 @@
 Integration notes
 =================
 
-``talc_fcap`` is delivered as one flat hard block, a strip of about 134 by
-470 um. The parser sits to the north and feeds the header-in port, the
-queue manager to the south takes the header-out port, and the flow-table
-manager across the die talks to the miss and fill ports on the east edge.
-The AXI4-Lite port, the clocks, the resets, the TAP and the scan ports are
-on the west edge. The ports and registers are specified in the Interface
-document.
+``talc_fcap`` is delivered as one flat hard block, a strip of 154.764 by
+536.22 um (commit ba7e92a). The parser sits to the north and feeds the
+header-in port, the queue manager to the south takes the header-out port,
+and the flow-table manager across the die talks to the miss and fill ports
+on the east edge. The AXI4-Lite port, the clocks, the resets, the TAP and
+the scan ports are on the west edge. The ports and registers are
+specified in the Interface document.
 
 What the chip must provide
 --------------------------
@@ -39,8 +39,9 @@ What the chip must provide
    * - ``tdo``
      - retimed to the falling edge of ``tck`` before the package pin
    * - Power
-     - VDD/VSS bump array at 50 um pitch over the block, M8 and M9 kept for
-       the block's supply mesh
+     - VDD/VSS bump array at 50 um pitch over the block, 3 columns by 10
+       rows about the core centre, M8 and M9 kept for the block's supply
+       mesh
 
 Clocks
 ------

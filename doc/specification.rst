@@ -12,9 +12,10 @@ the flow-table manager, and later packets keep flowing into the header
 buffer while up to 16 misses wait for their fills.
 
 The block is implemented flat, as one level, in ASAP7 at 1.06 GHz
-(0.943 ns). It has about 50,000 placed cells (estimate) and 14 SRAM macros.
-The ports, formats and registers are specified in the Interface document,
-and the units and the signals between them in the Microarchitecture notes.
+(0.943 ns). It has 156,139 standard cells after routing (run r04) and 14
+SRAM macros. The ports, formats and registers are specified in the
+Interface document, and the units and the signals between them in the
+Microarchitecture notes.
 
 Function
 --------
@@ -356,6 +357,11 @@ manager to the south. The window flows from north to south down the
 centre. The macros obstruct only M1 to M4, so signals cross them on M5 to
 M7.
 
+A figure marked r04 comes from the first routed run, at commit ba7e92a,
+and one marked r03 from the last placed trial on the plan's outline of 134
+by 470 um, at commit 8af9560. Estimates are marked as such, and the other
+figures follow from the flow's settings and the kit.
+
 Edge budget
 ~~~~~~~~~~~
 
@@ -381,26 +387,56 @@ Their heights do not fit in one column on each edge:
      -
      - 1,027.2
 
-Two long edges of 470 um give 940 um, so the action store sits two deep.
+Two long edges of 534.06 um give 1,068.1 um. In one column a side, each
+edge would carry 513.6 um of macros and seven 1 um gaps, 520.6 um in all.
+That leaves 13.5 um at the south end of each edge, too little for a halo
+and no room for a south band. The action store therefore stays two deep.
 Each of its two pairs faces across a 4 um pin channel and takes 84 um of
-one edge. The edge then carries 859.2 um of macros, 429.6 um a side, and
-the 40.4 um left on each side is the south band.
+one edge. Each edge then carries 429.6 um of macros and 6 um of gaps,
+435.6 um in all, and the 98.46 um left is the south band.
+
+Macros in a column stand 1 um apart. In a routing trial before commit
+ba7e92a, with the macros of a column abutting, a pin at the shared edge of
+two macros broke the router's M4 spacing rule against the obstruction of
+the next macro, once at each abutment.
 
 Core size
 ~~~~~~~~~
 
-- Macro area is 10 x 16.72 x 84 + 4 x 33.25 x 46.8 = 14,044.8 + 6,224.4 =
-  20,269.2 um2.
-- Standard cells are about 13,000 um2 after scan (estimate). About 26,000
-  scan flops at 0.365 um2 (``SDFHx1``) give 9,500 um2, and 28,000 other
-  cells at about 0.12 um2 give 3,400 um2.
-- Utilization counts cells and macros over the core, so 53% gives
-  (13,000 + 20,270) / 0.53 = 62,770 um2.
-- At 3.5 to 1 that is 133.9 by 468.7 um. We take a core of 134 by 470 um
-  (62,980 um2, 52.8%), rounded by the floorplan script to the site and row
-  grid (0.054 by 0.27 um).
+The plan estimated 13,000 um2 of standard cells after scan and 54,000
+cells, which gave a core of 134 by 470 um at 53% utilization. At RTL
+freeze we placed the netlist of run r03 (117,341 synthesized cells, 33,484
+registers) on the new outline and measured it before the clock tree:
 
-The outline is fixed at RTL freeze from the measured cell area.
+.. list-table::
+   :header-rows: 1
+
+   * - Part
+     - Count
+     - Area (um2)
+   * - Standard cells
+     - 132,661
+     - 22,775
+   * - Tap cells
+     - 5,900
+     - 172
+   * - Macros
+     - 14
+     - 20,269.2
+   * - Total
+     -
+     - 43,217
+
+- The estimate was low by a factor of about 1.75 in area and 2.2 in cells.
+- Utilization counts cells, taps and macros over the core, so 53% needs
+  81,540 um2. At 3.5 to 1 that is 152.6 by 534.2 um.
+- The floorplan script rounds this to the site and row grid (0.054 by
+  0.27 um). The core is 2,826 sites by 1,978 rows, 152.604 by 534.06 um
+  (81,500 um2, 3.50 to 1).
+- The core sits 1.08 um inside the die, which is 154.764 by 536.22 um.
+
+Run r04 places the same netlist at 53.1% before the clock tree and ends at
+55.1% after routing, with the tree, repair and hold cells (section Cells).
 
 Bands
 ~~~~~
@@ -414,33 +450,35 @@ Bands
      - Centre
      - East edge
    * - Key store
-     - 252 um
+     - 255 um
      - way 0, 3 macros, MY, pins east
      - ingress, hash, miss tracker, lookup, completion tracker, CSR, TAP,
        BIST controller
      - way 1, 3 macros, R0, pins west
    * - Header buffer
-     - 94 um
+     - 95.6 um
      - 2 macros, MY
      - header-buffer write and read registers, action fetch
      - 2 macros, R0
    * - Action store
-     - 84 um
+     - 85 um
      - facing pair: outer MY, inner R0
      - shifter, first rewrite slots
      - facing pair: outer R0, inner MY
    * - South
-     - 40 um
+     - 98.46 um
      -
      - last rewrite slots, checksum, egress
      -
 
+Each macro band is its column of macros with a 1 um gap below each macro.
 The window crosses each band boundary once. It is written into the buffer
 band, read out of it into the action band, where the action record joins
 it from the sides, and passed south to egress.
 
-The centre of each band, without keep-outs, and a first estimate of the
-cells it holds:
+The centre of each band is the core width less the macro columns and a
+2 um halo on each side. The cells are those of the routed layout, without
+taps and fill, counted by the row they stand in:
 
 .. list-table::
    :header-rows: 1
@@ -448,32 +486,34 @@ cells it holds:
    * - Band
      - Centre width
      - Centre area
-     - Cells (estimate)
-     - Density (estimate)
+     - Cells (r04)
+     - Density (r04)
    * - Key store
-     - 100.6 um
-     - 25,340 um2
-     - 6,700 um2
-     - 26%
+     - 115.2 um
+     - 29,367 um2
+     - 10,915 um2
+     - 37%
    * - Header buffer
-     - 67.5 um
-     - 6,350 um2
-     - 700 um2
-     - 11%
+     - 82.1 um
+     - 7,849 um2
+     - 4,589 um2
+     - 58%
    * - Action store
-     - 59.1 um
-     - 4,970 um2
-     - 3,100 um2
-     - 62%
+     - 73.7 um
+     - 6,267 um2
+     - 3,539 um2
+     - 56%
    * - South
-     - 134 um
-     - 5,360 um2
-     - 2,500 um2
-     - 47%
+     - 152.6 um
+     - 15,025 um2
+     - 5,362 um2
+     - 36%
 
-The action band is the densest, because the shifter's byte multiplexers
-and two slots sit there. If placement shows it above about 70%, the second
-slot moves to the south band, which costs no cycle.
+The plan expected the action band to be the densest, because the shifter's
+byte multiplexers and two slots sit there, and would have moved the second
+slot to the south band above about 70%. At 56% the slot stays. The buffer
+band, with the header-buffer registers and the action fetch in a centre
+82 um wide, is the densest at 58%.
 
 Routing across the action band
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,27 +531,27 @@ one horizontal cut:
      - Tracks
    * - M3
      - 36 nm
-     - 59.1 um, centre only
-     - 1,642
+     - 73.7 um, centre only
+     - 2,047
    * - M5
      - 48 nm
-     - 134 um, over the macros too
-     - 2,791
+     - 152.6 um, over the macros too
+     - 3,179
    * - M7
      - 64 nm
-     - 134 um, over the macros too
-     - 2,093
+     - 152.6 um, over the macros too
+     - 2,384
    * - Total
      -
      -
-     - 6,526
+     - 7,610
 
 We keep half of M3 for local wiring and charge about 15% of M5 and M7 to
-the power straps (estimate), which leaves about 5,000 tracks. The demand at
+the power straps (estimate), which leaves about 5,750 tracks. The demand at
 the worst cut, at the band's north boundary, is the window (1,024), the
 action-store write data, address and enables from the action fetch (522),
 the metadata and lengths (about 80) and stage control (about 50), so about
-1,680 nets or 34% of what is left (estimate). Inside the band the demand
+1,680 nets or 29% of what is left (estimate). Inside the band the demand
 falls to about 1,500, since each slot keeps only its own micro-op and
 operand (92 bits).
 
@@ -519,6 +559,14 @@ Horizontally, each action-store pair has 2 x 267 signal and clock pins in
 its channel. They leave over the inner macro on M6, which has 1,312 tracks
 over its 84 um. With about 20% of M6 taken by the macro grid (estimate),
 that is about 51% of the tracks.
+
+Signals route on M2 to M7 and clocks on M4 to M7. M1 is used only inside
+the cells. In run r04 no edge of the global routing grid went over its
+capacity. Against the capacity less the 25% that the flow holds back,
+65 edges were over by 66 tracks in all, and detailed routing ended with
+no violations. The router's own extraction then gives a setup WNS of
++22.6 ps and a hold WNS of +6.4 ps over both corners. These are not the
+sign-off figures, which come from the sign-off run of the routed layout.
 
 Pins
 ~~~~
@@ -537,7 +585,7 @@ Pins
      - south, M5 and M7
    * - ``miss_req_``, ``fill_``
      - 772
-     - east, M6, upper part beside the miss tracker
+     - east, M6, along the key-store band beside the miss tracker
    * - ``s_axil_``
      - 114
      - west, M6, mid-way up
@@ -549,31 +597,88 @@ Pins
      - west, M6, ``scan_in[k]`` and ``scan_out[k]`` at the height of chain
        ``k``
 
-The north edge offers 1,395 M5 and 1,046 M7 sites at twice the track
-pitch, against 899 pins. The east pins run over the key-store macros on M6.
+The north edge offers 1,589 M5 and 1,192 M7 sites at twice the track
+pitch, against 899 pins, and the south edge the same against 587. The east
+pins run over the key-store macros on M6. The west group of AXI4-Lite,
+TAP, clocks and resets sits between 232 and 302 um from the die's south
+edge, about the middle of the strip. The scan ports stand in 16 bands of
+33.4 um, one for each chain.
 
 Clock
 ~~~~~
 
 ``clk`` and ``clk_lite`` enter mid-way up the west edge and are distributed
-along the centre of the strip. The macro clock pins hang on the register
-tree at a tap early enough that the 50 ps hold of the macro inputs needs no
-delay cells. Hold repair at the 2,436 macro inputs would otherwise add
-several buffers to each.
+along the centre of the strip. The flow builds each tree on its own, at
+the slow corner with placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock (r04)
+     - Sinks
+     - Tree buffers
+     - Levels
+     - Latency
+     - Skew
+   * - ``clk``
+     - 32,723
+     - 2,376
+     - 6 to 9
+     - 372 to 405 ps
+     - 33 ps
+   * - ``clk_lite``
+     - 715
+     - 50
+     - 4 to 5
+     - 218 to 227 ps
+     - 9 ps
+   * - ``tck``
+     - 49
+     - 12
+     - 2
+     - 124 to 130 ps
+     - 6 ps
+
+``clk`` and ``clk_lite`` are timed together, but the small ``clk_lite``
+tree comes out earlier. In run r04 its registers see the clock at 234 ps
+against a mean of 404 ps for ``clk``, so every path from ``clk_lite`` to
+``clk`` would start 170 ps early and need hold cells. Five ``BUFx4`` cells
+at the ``clk_lite`` root delay it to 400 ps, within one buffer (33 ps) of
+``clk``.
+
+The macro clock pins leave the net while the tree is built, so that the
+tree balances the registers alone. Each macro then gets a ``BUFx4`` beside
+its clock pin, fed from the nearest net of the ungated ``clk`` tree whose
+arrival puts the macro about 40 ps before the registers. The flops then
+launch into the macro inputs after the macro clock, which covers the 50 ps
+hold of the 2,436 macro inputs without delay cells. Hanging each macro on
+the input of its nearest leaf buffer instead put the macros late and
+failed hold at their inputs. The wire to a far tap adds its own delay, so
+the pick is repeated four times against the measured arrival.
+
+In run r04 the macro clocks end at 336 to 447 ps against the goal of
+364 ps, and not every macro settled within the 20 ps window of the pick.
+Still, no hold cell of the routed layout sits in front of a macro input.
 
 Power grid
 ~~~~~~~~~~
 
-- M8 and M9 form a mesh under a VDD/VSS bump array at 50 um pitch. VDD and
-  VSS alternate, so the bumps of one rail are 100 um apart along a row. A
-  core of 134 by 470 um lies under 2 or 3 bump columns and 9 or 10 rows.
-- The cell rails run horizontally, like M8. Narrow vertical M5 straps, with
-  M6 and M7 connections, carry them up to M8, and their tracks are charged
-  to the routing budget above.
+- M8 and M9 form a mesh under a VDD/VSS bump array at 50 um pitch, set
+  about the core centre. VDD and VSS alternate along rows and columns, so
+  the bumps of one rail are 100 um apart along a row. The core of 152.6 by
+  534.1 um lies under 3 bump columns and 10 rows, 30 bumps with 15 on each
+  rail.
+- Each bump row has an M8 pair under it and each column an M9 pair, so
+  every bump lands on a strap of its own net.
+- The cell rails run horizontally, like M8. Narrow vertical M5 straps at
+  10.8 um pitch, with M6 and M7 connections, carry them up to M8, and their
+  tracks are charged to the routing budget above.
 - The macro supply pins (M4) join the mesh through a macro grid on M5 to
   M7.
-- Sign-off gets the bumps as power sources, each bump feeding the M9
-  straps under its pad.
+- Sign-off gets the bumps as power sources. Each bump feeds the M9 strap of
+  its own net at three points, at its centre and 6 um to either side, all
+  under its 16 um pad. The sign-off configuration holds the 90 points that
+  ``make bumps`` prints from the grid of the current outline.
 
 Budgets
 -------
@@ -581,12 +686,45 @@ Budgets
 Cells
 ~~~~~
 
-About 54,000 cells after synthesis at four slots (estimate), of which about
-26,000 are flops: completion tracker 5,300, miss tracker 5,800 and the
-window stages 7,000. Placement adds tree, repair and hold buffers, so the
-placed count is the one held to the planned 50,000, and ``REWRITE_SLOTS``
-is set from the first placed count. The limits carry a ceiling of 100,000
-synthesized cells.
+The plan estimated about 54,000 cells after synthesis at four slots, of
+which about 26,000 flops, and held the placed count to 50,000. Synthesis of
+the frozen RTL gives 117,341 cells with 33,484 registers (r03, the same
+netlist in r04), about 2.2 times the estimate. ``REWRITE_SLOTS`` stays at
+4, since three slots would not bring the count near the plan (Design
+review, row 13). The limits carry a ceiling of 100,000 synthesized cells,
+which sign-off applies to the synthesized netlist with a factor of 1.5
+(Design review, row 10).
+
+The routed layout of run r04, without fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Cells
+     - Count
+   * - All standard cells
+     - 156,139
+   * - Tap and end cells
+     - 7,776
+   * - Clock tree buffers
+     - 2,438
+   * - Hold cells
+     - 16,630
+   * - RVT, with the taps
+     - 146,790
+   * - LVT
+     - 6,349
+   * - SLVT
+     - 3,000 (1.9%)
+
+Utilization is then 55.1%. Hold repair after the clock tree added 11,230
+hold cells and repair on the global routes 5,400 more. The kit's ``HB``
+delay cells are allowed for hold repair only. Of the hold cells in the
+routed layout, 11,706 sit on scan shift paths in front of ``SI`` pins,
+3,591 in front of ``D`` pins and 1,333 elsewhere. The scan share is a known
+cost of chains ordered by placement but not by clock leaf, since
+neighbouring flops on different leaves see the skew between them on a
+shift path with no logic.
 
 Timing per stage
 ~~~~~~~~~~~~~~~~
@@ -669,6 +807,9 @@ block's share. Within the block we aim at the following split:
 - vias and M7 to M5 straps down to the rails: 0.6%
 - M5 straps and cell rails: 1.2%
 
+Run r04 does not measure the drop. Sign-off measures it on the routed
+layout, with the 90 feed points of the 30 bumps as sources.
+
 Power
 ~~~~~
 
@@ -677,11 +818,12 @@ extracted parasitics, at the signed-off period and the typical corner. The
 workload is the peak case: back-to-back minimum packets, all hits,
 four-slot actions with tunnel push, and fills arriving. The macro views
 carry 2.69 pJ of clock-pin energy a cycle that the specification does not
-count, so sign-off's power run uses run-time copies of the views without
-power groups, and each macro counts once at 2.0 mW (256x128) or 1.5 mW
-(64x256).
+count, so sign-off's power run reads run-time copies of the views without
+their power groups (``make views``), and each macro counts once at 2.0 mW
+(256x128) or 1.5 mW (64x256).
 
-A first estimate at the typical corner:
+An estimate at the typical corner, with the register count of the frozen
+netlist:
 
 .. list-table::
    :header-rows: 1
@@ -693,11 +835,11 @@ A first estimate at the typical corner:
      - 10 x 2.0 + 4 x 1.5 mW
      - 26 mW
    * - Flop clock pins
-     - 26,000 flops at about 1 fJ a cycle, gated stages at half rate
-     - 15 to 28 mW
+     - 33,484 flops at about 1 fJ a cycle, gated stages at half rate
+     - 18 to 35 mW
    * - Clock tree
-     - about half the flop clock-pin power
-     - 8 to 14 mW
+     - 2,438 tree buffers (r04), about half the flop clock-pin power
+     - 9 to 18 mW
    * - Data and logic
      - window stages at about half their bits toggling per packet
      - 10 to 20 mW
@@ -706,9 +848,10 @@ A first estimate at the typical corner:
      - about 1 mW
    * - Total
      -
-     - 60 to 90 mW
+     - 65 to 100 mW
 
-At 75 mW the current is about 107 mA a rail, or 7 to 9 mA a bump.
+At 85 mW the current is about 121 mA a rail, or about 8 mA for each of
+the 15 bumps of a rail.
 
 Test
 ----
