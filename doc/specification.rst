@@ -311,10 +311,11 @@ them cycle by cycle, with the models' results):
 - A fill with the install flag clear resolves its waiters and writes
   nothing into the cache.
 
-Firmware reuses an action record only after a drain (``CTRL.DRAIN``) that
-started after the flow was withdrawn. A fill taken before the withdrawal
-can still install the flow after it, so the Integration notes add a drain
-ahead of the withdrawal.
+Firmware reuses an action record only after the flow is withdrawn, the
+cache is flushed or its epoch advanced, and a drain (``CTRL.DRAIN``) has
+completed. The flush or epoch advance cancels the cache write of every fill
+taken up to its ``CTRL`` write, so no drain is needed ahead of the
+withdrawal. The Integration notes give the sequence.
 
 Memories
 --------
