@@ -88,10 +88,13 @@ $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py
 	  -rd cell_gds="$(CELL_GDS)" -rd allow_empty="fakeram*" > $(FLOW_DIR)/final_gds.log 2>&1 || { tail -20 $(FLOW_DIR)/final_gds.log; exit 1; }
 	tail -3 $(FLOW_DIR)/final_gds.log
 
-picture: $(PLACED).png
+picture: $(PLACED).png $(FLOW_DIR)/final.png
 
 $(PLACED).png: $(PLACED).odb flow/picture.tcl
 	$(call picture,$(PLACED).def,$@)
+
+$(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
+	$(call picture,$<,$@)
 
 # The global route's congestion table and its overflow stand in the log; a
 # report of crowded places is written only where the route overflows.
