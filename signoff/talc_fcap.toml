@@ -1,7 +1,7 @@
 include = "signoff/talc_fcap.limits.toml"
 design = "design.json"
-# About 160,000 placed cells and 300,000 fillers: every tool gets four times
-# its usual time.
+# About 156,000 placed cells and 1.2 million fill cells: every tool gets four
+# times its usual time.
 patience = 4
 related_clocks = [["clk", "clk_lite"]]
 
@@ -48,6 +48,11 @@ reason = "scan flops, chains, lockup latches and the scan_out gates are added by
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from the clk tree to the clk_lite tree"
+
+# RETIMED REGISTERS
+[[retimed]]
+registers = ["u_egress.u_shifter.capture_shift*", "u_egress.g_slot[0].u_slot.window*"]
+reason = "synthesis re-encodes the four quarter copies of the shifter's registered shift amount (bit 6 of each copy has no partner in the netlist), so these registers and the first slot's window, which that amount selects, have no one-to-one partner in the netlist; the equivalence check proves the netlist equal to the RTL at every output"
 
 # UNREAD INPUTS
 [[allow]]
