@@ -13,7 +13,7 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
-repair_design
+repair_design -slew_margin $slew_margin
 repair_timing -setup -setup_margin $setup_margin
 # The kit's delay cells are barred with the other weak cells, but they mend
 # hold with fewer cells than buffers do.
@@ -28,12 +28,14 @@ report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 report_tns -digits 1
 
-# DETAILED ROUTE
-detailed_route -output_drc $stage_dir/8_route_drc.rpt -droute_end_iter 64 -verbose 1
-
 # FILL
+# The fill goes in ahead of the detailed route, so that the router sees the
+# decap cells' M1.
 filler_placement $fill_cells
 check_placement -verbose
+
+# DETAILED ROUTE
+detailed_route -output_drc $stage_dir/8_route_drc.rpt -droute_end_iter 64 -verbose 1
 
 # CHECKS
 check_supplies

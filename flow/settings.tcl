@@ -102,10 +102,16 @@ set macro_clock_lead 40
 set macro_buffer_delay 25
 set macro_tap_window 20
 set setup_margin 10
-set hold_margin 5
+# Sign-off's extraction reads hold up to 15 ps worse than the flow's
+# estimate at the fast corner (run r04), and slews up to 11% slower.
+set hold_margin 15
+set slew_margin 15
 set route_adjustment 0.25
-# Each flavour's rows need fillers of their own implant.
+# Each flavour's rows need fillers of their own implant. Decap cells fill the
+# wide gaps, which keeps the count of fill cells down.
 set fill_cells {}
 foreach vt {R L SL} {
-  lappend fill_cells FILLER_ASAP7_75t_$vt FILLERxp5_ASAP7_75t_$vt
+  foreach master {DECAPx10 DECAPx6 DECAPx4 DECAPx2 DECAPx1 FILLER FILLERxp5} {
+    lappend fill_cells ${master}_ASAP7_75t_$vt
+  }
 }
