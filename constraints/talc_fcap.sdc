@@ -85,12 +85,20 @@ set_output_delay {*}$tck_outside -min 0 [get_ports tdo]
 
 if {$sdc_mode eq "shift"} {
   # Tester side: every functional and scan port at half the 10 ns period.
-  set tester_inputs [get_ports -filter "direction == input" {hdr_in_* hdr_out_* miss_req_* fill_* s_axil_* scan_en scan_in*}]
-  set tester_outputs [get_ports -filter "direction == output" {hdr_in_* hdr_out_* miss_req_* fill_* s_axil_* scan_out*}]
+  set tester_inputs [get_ports -filter "direction == input" {hdr_in_* hdr_out_* miss_req_* fill_* scan_en scan_in*}]
+  set tester_outputs [get_ports -filter "direction == output" {hdr_in_* hdr_out_* miss_req_* fill_* scan_out*}]
   set_input_delay {*}$clk_outside -max 5000 $tester_inputs
   set_input_delay {*}$clk_outside -min 0 $tester_inputs
   set_output_delay {*}$clk_outside -max 5000 $tester_outputs
   set_output_delay {*}$clk_outside -min 0 $tester_outputs
+
+  # The AXI4-Lite port stays on the clk_lite that the tester drives.
+  set lite_inputs [get_ports -filter "direction == input" s_axil_*]
+  set lite_outputs [get_ports -filter "direction == output" s_axil_*]
+  set_input_delay {*}$lite_outside -max 5000 $lite_inputs
+  set_input_delay {*}$lite_outside -min 0 $lite_inputs
+  set_output_delay {*}$lite_outside -max 5000 $lite_outputs
+  set_output_delay {*}$lite_outside -min 0 $lite_outputs
 } else {
   # Header in and header out
   set header_inputs [get_ports -filter "direction == input" {hdr_in_* hdr_out_*}]

@@ -13,7 +13,15 @@ report_worst_slack -min -digits 1
 
 # REPAIR ON GLOBAL ROUTES
 global_route -start_incremental
+
+# test_mode is held by case analysis in every mode, which hides the slew of
+# its long nets to the macro wrappers and scan-out gates from repair, though
+# sign-off judges it. Repair sees those nets with the case analysis lifted.
+foreach pin [get_pins -of_objects [get_cells {u_tap.test_mode* u_test_mode_sync.second*}] -filter "direction == output"] {
+  unset_case_analysis $pin
+}
 repair_design -slew_margin $slew_margin
+read_constraints
 repair_timing -setup -setup_margin $setup_margin
 # The kit's delay cells are barred with the other weak cells, but they mend
 # hold with fewer cells than buffers do.
