@@ -131,7 +131,7 @@ bumps: $(FLOW_DIR)/2_pdn.odb
 
 # SIGN-OFF
 # The early run holds the constraints and taps of the placed layout.
-early: $(PLACED).odb
+early: $(PLACED).odb $(VIEWS)
 	signoff run signoff/talc_fcap.toml --early $(PLACED).def
 
 # The mutants repeat every bench run once for each drawn mutant, so this
