@@ -131,7 +131,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
        about 1,680 nets (the specification, section Routing across the
        action band).
      - global-route congestion map of the first placement, with its run
-       record
+       record; run r04 routed with no global-route overflow and no router
+       marker
    * - 12
      - A 1.6 um horizontal M8 strap covers 3 of the about 18 VDD rails in
        10 um of height. The other rows are not connected, and the grid
@@ -154,7 +155,10 @@ Severity is *blocker* (the block fails its function or rate), *major*
        taps and buffers, before any hold repair. The estimate was low by a
        factor of two, and three slots would still give about 105,000, so
        ``REWRITE_SLOTS`` stays at 4 and the planned size is corrected to
-       the measured one
+       the measured one. Run r04 (routed): 156,139 cells with 16,630 hold
+       cells, none of them in front of a macro input. 11,706 of them end on
+       scan SI pins, where a hop from one flop's QN to the next flop's SI
+       has almost no delay
    * - 14
      - The macro views carry 2.69 pJ of clock-pin energy a cycle (2.85 mW
        at full rate), and the limits add 2.0 or 1.5 mW for each macro on
@@ -164,7 +168,9 @@ Severity is *blocker* (the block fails its function or rate), *major*
        power groups, so each macro counts once at the specification's
        figure.
      - sign-off check ``power``, figure ``macro_power_mw`` equal to the
-       listed 26 mW
+       listed 26 mW. Run r04 reads the run-time views (``make views``); its
+       power check passed, 5 of 5 items, but the run ended before it wrote
+       its figures
    * - 15
      - ``tdo`` launched on the falling edge at 10 ns is sampled by the next
        TAP at 20 ns, with 10 ns outside. No time is left, yet an output

@@ -4,8 +4,10 @@ Runs
 One row for each run that decided something. Timing is at the SS corner
 with 5% derates and 28 ps setup uncertainty; before the clock tree it uses
 ideal clocks and placement parasitics. Area is standard cells without the
-macros (20,269 um2). Each row's record gives the cause, the fix and the
-figures before and after.
+macros (20,269 um2). From r04 on, timing is the sign-off command's, with
+extracted parasitics, where the row says so. Each row's record gives the
+cause, the fix and the figures before and after. The pictures are made by
+``make picture`` and scaled down.
 
 .. list-table::
    :header-rows: 1
@@ -54,3 +56,25 @@ figures before and after.
      - 19,170
      - 117,341 synthesized
      - `r03_back_end_pipeline.rst <r03_back_end_pipeline.rst>`_
+   * - r04
+     - ba7e92a
+     - GDS; whole sign-off run ended out of memory after 3.5 h
+     - +28.7 (sign-off, func SS)
+     - 0
+     - -13.9 (sign-off, shift TT)
+     - 0
+     - 0 (router); 276 in three strips (sign-off check)
+     - about 24,640
+     - 156,139 routed
+     - `r04_first_routed.rst <r04_first_routed.rst>`_
+   * - r05
+     - fc6f1ef
+     - routed; sign-off timing group
+     - +28.4 (sign-off, func SS)
+     - 0
+     - -8.9 (sign-off, shift FF)
+     - 0
+     - 0 (router); 284 in three strips (sign-off check)
+     - not measured
+     - not counted
+     - `r05_hold_margin.rst <r05_hold_margin.rst>`_
