@@ -78,3 +78,14 @@ cause, the fix and the figures before and after. The pictures are made by
      - not measured
      - not counted
      - `r05_hold_margin.rst <r05_hold_margin.rst>`_
+   * - r06
+     - 04cc2dd
+     - routed; sign-off timing sessions, verdict not awaited
+     - +54.3 (sign-off, func SS)
+     - 0
+     - +7.1 (sign-off, func and shift FF)
+     - 0
+     - 0 (router); sign-off check not run
+     - not measured
+     - 161,805 routed
+     - `r06_shift_and_slew.rst <r06_shift_and_slew.rst>`_
