@@ -80,7 +80,7 @@ cause, the fix and the figures before and after. The pictures are made by
      - `r05_hold_margin.rst <r05_hold_margin.rst>`_
    * - r06
      - 04cc2dd
-     - routed; sign-off timing sessions, verdict not awaited
+     - routed; sign-off slack and electrical pass
      - +54.3 (sign-off, func SS)
      - 0
      - +7.1 (sign-off, func and shift FF)

@@ -20,8 +20,15 @@ Result
 ------
 
 Worst slack in the reports that the timing sessions of the sign-off run
-wrote (extracted, 5% derates). The mbist FF session and the group's own
-verdict had not finished when this record was written.
+wrote (extracted, 5% derates). The group then reported::
+
+  PASS  parasitics   3 of 3 items passed
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        63 of 63 items passed
+  PASS  corners      14 of 14 items passed
+
+Its checks clocks, sdc, constrained and exceptions had not reported when
+this record was written.
 
 .. list-table::
    :header-rows: 1
@@ -95,6 +102,6 @@ The project's checks on this layout and its routed netlist::
   PASS scan_chains: 16 chains of 2089 to 2090 flops
   scan shift 16 passed, four-state reset 22 passed, MBIST 45 passed
 
-Not run on this layout, or not awaited: the verdict of the timing group
-(slack, clocks, electrical, sdc, constrained, exceptions), the router check, IR drop, DRC, LVS, power and the
+Not run on this layout, or not awaited: the timing group's checks clocks,
+sdc, constrained and exceptions, the router check, IR drop, DRC, LVS, power and the
 other groups of the whole command.
