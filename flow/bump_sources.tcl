@@ -26,27 +26,29 @@ foreach net {VDD VSS} {
 }
 
 # FEED POINTS
-# Each bump feeds the strap of its own net under its 16 um pad, at three
-# points along the strap.
+# Each bump feeds every strap of its own net under its pad, at three points
+# along each strap.
 set points(VDD) {}
 set points(VSS) {}
+set reach [expr {($bump_pad - $mesh_width) / 2}]
 set column 0
 for {set x $first_x} {$x < [um [$core xMax]]} {set x [expr {$x + $bump_pitch}]} {
   set row 0
   for {set y $first_y} {$y < [um [$core yMax]]} {set y [expr {$y + $bump_pitch}]} {
     set net [expr {($row + $column) % 2 ? "VSS" : "VDD"}]
-    set strap ""
-    foreach candidate $straps($net) {
-      if {abs($candidate - $x) <= 8.0} { set strap $candidate }
-    }
-    if {$strap eq ""} {
-      error "no $net strap under the bump at $x $y"
-    }
-    foreach step {-6 0 6} {
-      set point_y [expr {$y + $step}]
-      if {$point_y > [um [$core yMin]] && $point_y < [um [$core yMax]]} {
-        lappend points($net) [format {["M9", %.3f, %.3f]} $strap $point_y]
+    set landed 0
+    foreach strap $straps($net) {
+      if {abs($strap - $x) > $reach} continue
+      incr landed
+      foreach step {-6 0 6} {
+        set point_y [expr {$y + $step}]
+        if {$point_y > [um [$core yMin]] && $point_y < [um [$core yMax]]} {
+          lappend points($net) [format {["M9", %.3f, %.3f]} $strap $point_y]
+        }
       }
+    }
+    if {!$landed} {
+      error "no $net strap under the bump at $x $y"
     }
     incr row
   }

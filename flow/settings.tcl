@@ -52,11 +52,18 @@ set west_pin_band {232 302}  ;# AXI4-Lite, TAP, clocks and resets
 
 # POWER GRID
 # Bumps stand at 50 um in both directions about the core centre, VDD and VSS
-# alternating. Each bump row has an M8 pair under it and each column an M9
-# pair, so every bump lands on a strap of its own net.
+# alternating. M8 and M9 carry power alone, so both are covered with straps
+# of the two nets in turn, and every bump's pad lands on straps of its own
+# net. M8 and M9 have 0.4 ohm a square in sign-off's extraction, and a mesh
+# of single 1.6 um pairs under the bump rows and columns dropped 5.9% (VDD)
+# and 8.7% (VSS) in run r07. The straps stay under 1.805 um, above which
+# every via to them needs two cuts.
 set bump_pitch 50.0
-set mesh_width 1.6
-set mesh_spacing 4.0
+set bump_pad 16.0
+set mesh_width 1.8
+set mesh_spacing 1.2
+set mesh_pitch 6.0
+set mesh_cuts 4                ;# rows and columns of cuts where straps cross
 set rail_strap_pitch 10.8
 
 # SCAN

@@ -112,42 +112,87 @@ reason = "IEEE 1149.1 has TRST* clear the TAP state, instruction, test_mode and 
 
 # POWER
 # Bumps at 50 um in both directions about the core centre, VDD and VSS
-# alternating. Each feeds the M9 strap of its own net under its 16 um pad.
+# alternating. Each feeds the M9 straps of its own net under its 16 um pad.
 # The sources below are printed by flow/bump_sources.tcl (make bumps) from
 # the power grid of the current outline.
 [power]
 mode = "func"
 sources.VDD = [
-  ["M9", 24.582, 37.110], ["M9", 24.582, 43.110], ["M9", 24.582, 49.110],
-  ["M9", 24.582, 137.110], ["M9", 24.582, 143.110], ["M9", 24.582, 149.110],
-  ["M9", 24.582, 237.110], ["M9", 24.582, 243.110], ["M9", 24.582, 249.110],
-  ["M9", 24.582, 337.110], ["M9", 24.582, 343.110], ["M9", 24.582, 349.110],
-  ["M9", 24.582, 437.110], ["M9", 24.582, 443.110], ["M9", 24.582, 449.110],
-  ["M9", 74.582, 87.110], ["M9", 74.582, 93.110], ["M9", 74.582, 99.110],
-  ["M9", 74.582, 187.110], ["M9", 74.582, 193.110], ["M9", 74.582, 199.110],
-  ["M9", 74.582, 287.110], ["M9", 74.582, 293.110], ["M9", 74.582, 299.110],
-  ["M9", 74.582, 387.110], ["M9", 74.582, 393.110], ["M9", 74.582, 399.110],
-  ["M9", 74.582, 487.110], ["M9", 74.582, 493.110], ["M9", 74.582, 499.110],
-  ["M9", 124.582, 37.110], ["M9", 124.582, 43.110], ["M9", 124.582, 49.110],
-  ["M9", 124.582, 137.110], ["M9", 124.582, 143.110], ["M9", 124.582, 149.110],
-  ["M9", 124.582, 237.110], ["M9", 124.582, 243.110], ["M9", 124.582, 249.110],
-  ["M9", 124.582, 337.110], ["M9", 124.582, 343.110], ["M9", 124.582, 349.110],
-  ["M9", 124.582, 437.110], ["M9", 124.582, 443.110], ["M9", 124.582, 449.110],
+  ["M9", 20.482, 37.110], ["M9", 20.482, 43.110], ["M9", 20.482, 49.110],
+  ["M9", 26.482, 37.110], ["M9", 26.482, 43.110], ["M9", 26.482, 49.110],
+  ["M9", 32.482, 37.110], ["M9", 32.482, 43.110], ["M9", 32.482, 49.110],
+  ["M9", 20.482, 137.110], ["M9", 20.482, 143.110], ["M9", 20.482, 149.110],
+  ["M9", 26.482, 137.110], ["M9", 26.482, 143.110], ["M9", 26.482, 149.110],
+  ["M9", 32.482, 137.110], ["M9", 32.482, 143.110], ["M9", 32.482, 149.110],
+  ["M9", 20.482, 237.110], ["M9", 20.482, 243.110], ["M9", 20.482, 249.110],
+  ["M9", 26.482, 237.110], ["M9", 26.482, 243.110], ["M9", 26.482, 249.110],
+  ["M9", 32.482, 237.110], ["M9", 32.482, 243.110], ["M9", 32.482, 249.110],
+  ["M9", 20.482, 337.110], ["M9", 20.482, 343.110], ["M9", 20.482, 349.110],
+  ["M9", 26.482, 337.110], ["M9", 26.482, 343.110], ["M9", 26.482, 349.110],
+  ["M9", 32.482, 337.110], ["M9", 32.482, 343.110], ["M9", 32.482, 349.110],
+  ["M9", 20.482, 437.110], ["M9", 20.482, 443.110], ["M9", 20.482, 449.110],
+  ["M9", 26.482, 437.110], ["M9", 26.482, 443.110], ["M9", 26.482, 449.110],
+  ["M9", 32.482, 437.110], ["M9", 32.482, 443.110], ["M9", 32.482, 449.110],
+  ["M9", 74.482, 87.110], ["M9", 74.482, 93.110], ["M9", 74.482, 99.110],
+  ["M9", 80.482, 87.110], ["M9", 80.482, 93.110], ["M9", 80.482, 99.110],
+  ["M9", 74.482, 187.110], ["M9", 74.482, 193.110], ["M9", 74.482, 199.110],
+  ["M9", 80.482, 187.110], ["M9", 80.482, 193.110], ["M9", 80.482, 199.110],
+  ["M9", 74.482, 287.110], ["M9", 74.482, 293.110], ["M9", 74.482, 299.110],
+  ["M9", 80.482, 287.110], ["M9", 80.482, 293.110], ["M9", 80.482, 299.110],
+  ["M9", 74.482, 387.110], ["M9", 74.482, 393.110], ["M9", 74.482, 399.110],
+  ["M9", 80.482, 387.110], ["M9", 80.482, 393.110], ["M9", 80.482, 399.110],
+  ["M9", 74.482, 487.110], ["M9", 74.482, 493.110], ["M9", 74.482, 499.110],
+  ["M9", 80.482, 487.110], ["M9", 80.482, 493.110], ["M9", 80.482, 499.110],
+  ["M9", 122.482, 37.110], ["M9", 122.482, 43.110], ["M9", 122.482, 49.110],
+  ["M9", 128.482, 37.110], ["M9", 128.482, 43.110], ["M9", 128.482, 49.110],
+  ["M9", 134.482, 37.110], ["M9", 134.482, 43.110], ["M9", 134.482, 49.110],
+  ["M9", 122.482, 137.110], ["M9", 122.482, 143.110], ["M9", 122.482, 149.110],
+  ["M9", 128.482, 137.110], ["M9", 128.482, 143.110], ["M9", 128.482, 149.110],
+  ["M9", 134.482, 137.110], ["M9", 134.482, 143.110], ["M9", 134.482, 149.110],
+  ["M9", 122.482, 237.110], ["M9", 122.482, 243.110], ["M9", 122.482, 249.110],
+  ["M9", 128.482, 237.110], ["M9", 128.482, 243.110], ["M9", 128.482, 249.110],
+  ["M9", 134.482, 237.110], ["M9", 134.482, 243.110], ["M9", 134.482, 249.110],
+  ["M9", 122.482, 337.110], ["M9", 122.482, 343.110], ["M9", 122.482, 349.110],
+  ["M9", 128.482, 337.110], ["M9", 128.482, 343.110], ["M9", 128.482, 349.110],
+  ["M9", 134.482, 337.110], ["M9", 134.482, 343.110], ["M9", 134.482, 349.110],
+  ["M9", 122.482, 437.110], ["M9", 122.482, 443.110], ["M9", 122.482, 449.110],
+  ["M9", 128.482, 437.110], ["M9", 128.482, 443.110], ["M9", 128.482, 449.110],
+  ["M9", 134.482, 437.110], ["M9", 134.482, 443.110], ["M9", 134.482, 449.110],
 ]
 sources.VSS = [
-  ["M9", 30.182, 87.110], ["M9", 30.182, 93.110], ["M9", 30.182, 99.110],
-  ["M9", 30.182, 187.110], ["M9", 30.182, 193.110], ["M9", 30.182, 199.110],
-  ["M9", 30.182, 287.110], ["M9", 30.182, 293.110], ["M9", 30.182, 299.110],
-  ["M9", 30.182, 387.110], ["M9", 30.182, 393.110], ["M9", 30.182, 399.110],
-  ["M9", 30.182, 487.110], ["M9", 30.182, 493.110], ["M9", 30.182, 499.110],
-  ["M9", 80.182, 37.110], ["M9", 80.182, 43.110], ["M9", 80.182, 49.110],
-  ["M9", 80.182, 137.110], ["M9", 80.182, 143.110], ["M9", 80.182, 149.110],
-  ["M9", 80.182, 237.110], ["M9", 80.182, 243.110], ["M9", 80.182, 249.110],
-  ["M9", 80.182, 337.110], ["M9", 80.182, 343.110], ["M9", 80.182, 349.110],
-  ["M9", 80.182, 437.110], ["M9", 80.182, 443.110], ["M9", 80.182, 449.110],
-  ["M9", 130.182, 87.110], ["M9", 130.182, 93.110], ["M9", 130.182, 99.110],
-  ["M9", 130.182, 187.110], ["M9", 130.182, 193.110], ["M9", 130.182, 199.110],
-  ["M9", 130.182, 287.110], ["M9", 130.182, 293.110], ["M9", 130.182, 299.110],
-  ["M9", 130.182, 387.110], ["M9", 130.182, 393.110], ["M9", 130.182, 399.110],
-  ["M9", 130.182, 487.110], ["M9", 130.182, 493.110], ["M9", 130.182, 499.110],
+  ["M9", 23.482, 87.110], ["M9", 23.482, 93.110], ["M9", 23.482, 99.110],
+  ["M9", 29.482, 87.110], ["M9", 29.482, 93.110], ["M9", 29.482, 99.110],
+  ["M9", 23.482, 187.110], ["M9", 23.482, 193.110], ["M9", 23.482, 199.110],
+  ["M9", 29.482, 187.110], ["M9", 29.482, 193.110], ["M9", 29.482, 199.110],
+  ["M9", 23.482, 287.110], ["M9", 23.482, 293.110], ["M9", 23.482, 299.110],
+  ["M9", 29.482, 287.110], ["M9", 29.482, 293.110], ["M9", 29.482, 299.110],
+  ["M9", 23.482, 387.110], ["M9", 23.482, 393.110], ["M9", 23.482, 399.110],
+  ["M9", 29.482, 387.110], ["M9", 29.482, 393.110], ["M9", 29.482, 399.110],
+  ["M9", 23.482, 487.110], ["M9", 23.482, 493.110], ["M9", 23.482, 499.110],
+  ["M9", 29.482, 487.110], ["M9", 29.482, 493.110], ["M9", 29.482, 499.110],
+  ["M9", 71.482, 37.110], ["M9", 71.482, 43.110], ["M9", 71.482, 49.110],
+  ["M9", 77.482, 37.110], ["M9", 77.482, 43.110], ["M9", 77.482, 49.110],
+  ["M9", 83.482, 37.110], ["M9", 83.482, 43.110], ["M9", 83.482, 49.110],
+  ["M9", 71.482, 137.110], ["M9", 71.482, 143.110], ["M9", 71.482, 149.110],
+  ["M9", 77.482, 137.110], ["M9", 77.482, 143.110], ["M9", 77.482, 149.110],
+  ["M9", 83.482, 137.110], ["M9", 83.482, 143.110], ["M9", 83.482, 149.110],
+  ["M9", 71.482, 237.110], ["M9", 71.482, 243.110], ["M9", 71.482, 249.110],
+  ["M9", 77.482, 237.110], ["M9", 77.482, 243.110], ["M9", 77.482, 249.110],
+  ["M9", 83.482, 237.110], ["M9", 83.482, 243.110], ["M9", 83.482, 249.110],
+  ["M9", 71.482, 337.110], ["M9", 71.482, 343.110], ["M9", 71.482, 349.110],
+  ["M9", 77.482, 337.110], ["M9", 77.482, 343.110], ["M9", 77.482, 349.110],
+  ["M9", 83.482, 337.110], ["M9", 83.482, 343.110], ["M9", 83.482, 349.110],
+  ["M9", 71.482, 437.110], ["M9", 71.482, 443.110], ["M9", 71.482, 449.110],
+  ["M9", 77.482, 437.110], ["M9", 77.482, 443.110], ["M9", 77.482, 449.110],
+  ["M9", 83.482, 437.110], ["M9", 83.482, 443.110], ["M9", 83.482, 449.110],
+  ["M9", 125.482, 87.110], ["M9", 125.482, 93.110], ["M9", 125.482, 99.110],
+  ["M9", 131.482, 87.110], ["M9", 131.482, 93.110], ["M9", 131.482, 99.110],
+  ["M9", 125.482, 187.110], ["M9", 125.482, 193.110], ["M9", 125.482, 199.110],
+  ["M9", 131.482, 187.110], ["M9", 131.482, 193.110], ["M9", 131.482, 199.110],
+  ["M9", 125.482, 287.110], ["M9", 125.482, 293.110], ["M9", 125.482, 299.110],
+  ["M9", 131.482, 287.110], ["M9", 131.482, 293.110], ["M9", 131.482, 299.110],
+  ["M9", 125.482, 387.110], ["M9", 125.482, 393.110], ["M9", 125.482, 399.110],
+  ["M9", 131.482, 387.110], ["M9", 131.482, 393.110], ["M9", 131.482, 399.110],
+  ["M9", 125.482, 487.110], ["M9", 125.482, 493.110], ["M9", 125.482, 499.110],
+  ["M9", 131.482, 487.110], ["M9", 131.482, 493.110], ["M9", 131.482, 499.110],
 ]
