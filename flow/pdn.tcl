@@ -24,7 +24,9 @@ add_pdn_stripe -grid core_grid -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core_grid -layer M5 -width 0.12 -spacing 0.072 -pitch $rail_strap_pitch -offset 0.3
 add_pdn_stripe -grid core_grid -layer M6 -width 0.288 -spacing 0.096 -pitch $rail_strap_pitch -offset 0.5
-add_pdn_stripe -grid core_grid -layer M7 -width 0.544 -spacing 0.544 -pitch [expr {2 * $rail_strap_pitch}] -offset 1.0
+# M7 straps at the M6 pitch keep the current's way along M6 to half a
+# pitch. The dense M8 above leaves each M7 strap only a few um to carry.
+add_pdn_stripe -grid core_grid -layer M7 -width 0.288 -spacing 0.288 -pitch $rail_strap_pitch -offset 1.0
 add_pdn_stripe -grid core_grid -layer M8 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $row_offset
 add_pdn_stripe -grid core_grid -layer M9 -width $mesh_width -spacing $mesh_spacing -pitch $mesh_pitch -offset $column_offset
 add_pdn_connect -grid core_grid -layers {M1 M2}
