@@ -39,6 +39,46 @@ proc read_constraints {} {
   set_dont_use $::dont_use_cells
 }
 
+# PORT BUFFERS
+# Every signal port other than a clock meets one buffer (or a tie cell) and
+# nothing else. A port that drives or is driven by more gets a new buffer
+# at its pin, and its cells move behind that buffer onto a new net.
+proc restore_port_buffers {buffer_prefix net_prefix} {
+  set block [ord::get_db_block]
+  set buffer_master [[ord::get_db] findMaster $::port_buffer]
+  set core [$block getCoreArea]
+  set restored 0
+  foreach bterm [$block getBTerms] {
+    set net [$bterm getNet]
+    if {[$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $::clock_ports || $net eq "NULL"} continue
+    set iterms [$net getITerms]
+    if {![llength $iterms]} continue
+    set masters [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }]
+    if {[llength $iterms] == 1 && [regexp {^(BUF|TIE)} [lindex $masters 0]]} continue
+
+    set buffer [odb::dbInst_create $block $buffer_master ${buffer_prefix}_$restored]
+    set inner [odb::dbNet_create $block ${net_prefix}_$restored]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $inner
+    }
+    if {[$bterm getIoType] eq "INPUT"} {
+      [$buffer findITerm A] connect $net
+      [$buffer findITerm Y] connect $inner
+    } else {
+      [$buffer findITerm A] connect $inner
+      [$buffer findITerm Y] connect $net
+    }
+    set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    incr restored
+  }
+  puts "port buffers restored: $restored"
+}
+
 proc open_checkpoint {name} {
   read_libraries
   read_db $::stage_dir/$name.odb

@@ -29,6 +29,10 @@ set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4x
 unset_dont_use $hold_cells
 repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
+
+# Repair can take a port's buffer out and hang a register on the port
+# itself (lite_rst_n in run r09), which the port budgets do not allow.
+restore_port_buffers route_port_buffer route_port_net
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/8_congestion_repair.rpt
 estimate_parasitics -global_routing
