@@ -40,10 +40,11 @@ proc read_constraints {} {
 }
 
 # PORT BUFFERS
-# Every signal port other than a clock meets one buffer (or a tie cell) and
-# nothing else. A port that drives or is driven by more gets a new buffer
-# at its pin, and its cells move behind that buffer onto a new net.
-proc restore_port_buffers {buffer_prefix net_prefix} {
+# A port that meets a cell other than a buffer, a hold delay cell or a tie
+# cell gets a new buffer at its pin, and its cells move behind that buffer
+# onto a new net. With single set, so does a port that meets more than one
+# cell.
+proc restore_port_buffers {buffer_prefix net_prefix single} {
   set block [ord::get_db_block]
   set buffer_master [[ord::get_db] findMaster $::port_buffer]
   set core [$block getCoreArea]
@@ -54,7 +55,9 @@ proc restore_port_buffers {buffer_prefix net_prefix} {
     set iterms [$net getITerms]
     if {![llength $iterms]} continue
     set masters [lmap iterm $iterms { [[$iterm getInst] getMaster] getName }]
-    if {[llength $iterms] == 1 && [regexp {^(BUF|TIE)} [lindex $masters 0]]} continue
+    set logic [lsearch -all -inline -regexp -not $masters {^(BUF|HB|TIE)}]
+    if {$single && [llength $iterms] == 1 && ![llength $logic]} continue
+    if {!$single && ![llength $logic]} continue
 
     set buffer [odb::dbInst_create $block $buffer_master ${buffer_prefix}_$restored]
     set inner [odb::dbNet_create $block ${net_prefix}_$restored]
@@ -76,6 +79,7 @@ proc restore_port_buffers {buffer_prefix net_prefix} {
     $buffer setPlacementStatus PLACED
     incr restored
   }
+  global_connect
   puts "port buffers restored: $restored"
 }
 

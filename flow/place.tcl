@@ -10,7 +10,7 @@ global_placement -timing_driven -density $place_density
 
 # Timing-driven placement trades some port buffers for inverters far from the
 # pins. Each switching port that lost its buffer gets one back at its pin.
-restore_port_buffers port_buffer port_net
+restore_port_buffers port_buffer port_net 1
 
 # ELECTRICAL REPAIR
 # Scan enable reaches every scan flop and clock gate, so this is where it

@@ -31,8 +31,9 @@ repair_timing -hold -hold_margin $hold_margin
 set_dont_use $hold_cells
 
 # Repair can take a port's buffer out and hang a register on the port
-# itself (lite_rst_n in run r09), which the port budgets do not allow.
-restore_port_buffers route_port_buffer route_port_net
+# itself (lite_rst_n in run r09), which the port budgets do not allow. Ports
+# that meet several buffers keep them.
+restore_port_buffers route_port_buffer route_port_net 0
 detailed_placement
 global_route -end_incremental -congestion_report_file $stage_dir/8_congestion_repair.rpt
 estimate_parasitics -global_routing
