@@ -664,22 +664,37 @@ Still, no hold cell of the routed layout sits in front of a macro input.
 Power grid
 ~~~~~~~~~~
 
-- M8 and M9 form a mesh under a VDD/VSS bump array at 50 um pitch, set
-  about the core centre. VDD and VSS alternate along rows and columns, so
-  the bumps of one rail are 100 um apart along a row. The core of 152.6 by
-  534.1 um lies under 3 bump columns and 10 rows, 30 bumps with 15 on each
-  rail.
-- Each bump row has an M8 pair under it and each column an M9 pair, so
-  every bump lands on a strap of its own net.
-- The cell rails run horizontally, like M8. Narrow vertical M5 straps at
-  10.8 um pitch, with M6 and M7 connections, carry them up to M8, and their
-  tracks are charged to the routing budget above.
+- The bump array stands at 50 um pitch over the block, set about the core
+  centre. VDD and VSS alternate along rows and columns, so the bumps of one
+  rail are 100 um apart along a row. The core of 152.6 by 534.1 um lies
+  under 3 bump columns and 10 rows, 30 bumps with 15 on each rail.
+- M8 and M9 carry only the supply, so both are covered with straps of
+  1.8 um at a 3 um pitch, VDD and VSS in turn, M8 horizontal and M9
+  vertical. Each crossing of two straps of one net has at most 4 by 4 cuts.
+  The straps stay below 1.805 um, from which on every via to them needs two
+  cuts. The 16 um pad of every bump covers two or three M9 straps of its
+  own net.
+- The cell rails run horizontally. Narrow vertical M5 straps at 10.8 um
+  pitch, with M6 straps at the same pitch, carry them up to M7. M7 straps,
+  also at 10.8 um, climb to M8. The M5 to M7 tracks are charged to the
+  routing budget above.
 - The macro supply pins (M4) join the mesh through a macro grid on M5 to
   M7.
-- Sign-off gets the bumps as power sources. Each bump feeds the M9 strap of
-  its own net at three points, at its centre and 6 um to either side, all
-  under its 16 um pad. The sign-off configuration holds the 90 points that
+- Sign-off gets the bumps as power sources: every M9 strap of the bump's
+  net under its pad, at three points each, on the bump's centre line and
+  6 um to either side. The sign-off configuration holds the points that
   ``make bumps`` prints from the grid of the current outline.
+
+The first grid had a single 1.6 um strap pair under each bump row (M8) and
+column (M9). Sign-off extracts M8 and M9 at 0.4 ohm a square, so each
+bump's current crossed up to 50 um of a 12.5 ohm strap, and the drop was
+5.9% on VDD and 8.7% on VSS (run r07). Covering both layers took VDD to
+2.45% and VSS under the limit (run r08). The rest sat on the north edge,
+among the input port buffers, where M6 carried the current up to 10.8 um
+to the next M7 strap. M7 straps of half the width at twice the density
+cost no more tracks and halve that way: 2.36% on VDD and 2.19% on VSS
+(run r09). The VDD peak is still among those port buffers, with 0.3 mV to
+spare.
 
 Budgets
 -------
@@ -808,8 +823,8 @@ block's share. Within the block we aim at the following split:
 - vias and M7 to M5 straps down to the rails: 0.6%
 - M5 straps and cell rails: 1.2%
 
-Run r04 does not measure the drop. Sign-off measures it on the routed
-layout, with the 90 feed points of the 30 bumps as sources.
+The measured figures are in the section Power grid above and in the
+README, each with its run.
 
 Power
 ~~~~~

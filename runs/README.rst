@@ -89,3 +89,47 @@ cause, the fix and the figures before and after. The pictures are made by
      - not measured
      - 161,805 routed
      - `r06_shift_and_slew.rst <r06_shift_and_slew.rst>`_
+   * - r07
+     - 3dfe421
+     - GDS of r06; whole sign-off run, 22 checks reported at this record
+     - +54.3 (sign-off, func SS)
+     - 0
+     - +7.1 (sign-off, func and shift FF)
+     - 0
+     - 0 (router); routing check passes its rules; DRC passes
+     - not measured
+     - 161,805 routed
+     - `r07_whole_signoff.rst <r07_whole_signoff.rst>`_
+   * - r08
+     - b7f565b
+     - GDS; sign-off IR check only
+     - not measured
+     - not measured
+     - not measured
+     - 0
+     - 0 (router)
+     - not measured
+     - not counted
+     - `r08_power_mesh.rst <r08_power_mesh.rst>`_
+   * - r09
+     - d96d235
+     - GDS; sign-off ir, slack and electrical (routing and DRC stopped)
+     - +34.1 (sign-off, func SS)
+     - 0
+     - +1.9 (sign-off, func and shift FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - 161,297 routed
+     - `r08_power_mesh.rst <r08_power_mesh.rst>`_
+   * - r10
+     - f83d9b1
+     - GDS; sign-off ir, slack, electrical and routing started
+     - +24.0 (flow, extracted)
+     - 0
+     - +15.0 (flow, extracted)
+     - 0
+     - 0 (router)
+     - not measured
+     - 161,520 routed
+     - `r08_power_mesh.rst <r08_power_mesh.rst>`_
