@@ -124,10 +124,10 @@ cause, the fix and the figures before and after. The pictures are made by
      - `r08_power_mesh.rst <r08_power_mesh.rst>`_
    * - r10
      - f83d9b1
-     - GDS; sign-off ir, slack, electrical and routing started
-     - +24.0 (flow, extracted)
+     - GDS; sign-off slack and electrical pass (ir, routing not reported)
+     - +36.8 (sign-off, func SS)
      - 0
-     - +15.0 (flow, extracted)
+     - +5.3 (sign-off, func and shift FF)
      - 0
      - 0 (router)
      - not measured

@@ -126,8 +126,16 @@ The own checks passed on r10: layout check 7 of 7 (utilization 55.5%,
 SLVT 2.1% of 161,520 cells, chains of 2,089 to 2,090 flops), scan shift
 16 of 16, four-state reset 22 of 22, March C- 45 of 45. The sign-off
 command was then started with ``--only slack,electrical,ir``, and its
-routing check in a run of its own. Neither had reported when this record
-was written.
+routing check in a run of its own. The routing run was stopped in its
+third strip to keep the machine's memory for r07 (38 of 47 GB were in
+use). The first run reported::
+
+  PASS  electrical   19 of 19 items passed
+  PASS  slack        63 of 63 items passed
+
+Worst slack on r10: setup +36.8 ps (func SS), hold +5.3 ps (FF, func and
+shift). Its IR check had not reported when this record was written; r09,
+with the same grid, passed it.
 
 Not run on r08 to r10: the other sign-off checks. On r09 the routing and
 DRC checks did not finish, and they were not started on r10, so the new
