@@ -23,7 +23,7 @@ SDC := constraints/talc_fcap.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 PLACED := $(FLOW_DIR)/6_detail_place
 
-.PHONY: synth place cts route gds views bumps equiv early checks picture congestion ci signoff FORCE
+.PHONY: synth place cts route gds views handoff bumps equiv early checks picture congestion ci signoff FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -125,6 +125,24 @@ $(VIEW_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib flow/macro_views.py
 	@mkdir -p $(@D)
 	python3 flow/macro_views.py $< $@
 
+# HAND-OFF VIEWS
+# The routed block's abstract, netlist, parasitics and constraints, a timing
+# model for each corner (each in a session of its own) and the scan chain
+# order. The GDS comes from make gds.
+HANDOFF_DIR := $(BUILD)/handoff
+
+handoff: $(HANDOFF_DIR)/talc_fcap_fast.lib $(FLOW_DIR)/final.gds
+
+$(HANDOFF_DIR)/inputs: $(ROUTED).odb flow/handoff.tcl $(FLOW_COMMON) FORCE
+	$(stamp)
+
+$(HANDOFF_DIR)/talc_fcap_slow.lib: $(HANDOFF_DIR)/inputs
+	HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/slow.log)
+	cp $(FLOW_DIR)/scan_chains.tsv $(HANDOFF_DIR)/talc_fcap_scan_chains.tsv
+
+$(HANDOFF_DIR)/talc_fcap_fast.lib: $(HANDOFF_DIR)/talc_fcap_slow.lib
+	HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/fast.log)
+
 # The bump feed points of signoff/talc_fcap.toml, printed from the grid.
 bumps: $(FLOW_DIR)/2_pdn.odb
 	$(call layout_check,flow/bump_sources.tcl,$(FLOW_DIR)/bumps.log)
@@ -146,7 +164,7 @@ checks: $(PLACED).odb
 
 # The whole flow to GDS and every sign-off check. Four jobs keep the run
 # within the machine's memory at this size.
-signoff: gds views synth
+signoff: gds views synth handoff
 	signoff run signoff/talc_fcap.toml -j 4
 
 # CI

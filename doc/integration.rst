@@ -240,6 +240,49 @@ content. After the test:
 #. Reload every record of the action store.
 #. Write ``CTRL.ENABLE``.
 
+Hand-off views
+--------------
+
+``make handoff`` writes the views of the routed block into
+``build/handoff``. The GDS comes from ``make gds`` as
+``build/flow/final.gds``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - ``talc_fcap.lef``
+     - abstract: outline, signal pins on M5 to M7, VDD and VSS pins on M9,
+       obstructions on the layers that the block uses
+   * - ``talc_fcap_slow.lib``, ``talc_fcap_fast.lib``
+     - timing models at SS 0.63 V 100 C and FF, functional mode
+   * - ``talc_fcap.v``
+     - the routed netlist, with scan and hold cells
+   * - ``talc_fcap.spef``
+     - parasitics extracted from the routed layout
+   * - ``talc_fcap.sdc``
+     - the constraints of every mode, chosen by ``sdc_mode`` or
+       ``SIGNOFF_MODE`` (``func``, ``shift``, ``mbist``)
+   * - ``talc_fcap_scan_chains.tsv``
+     - the scan order: chain, position from ``scan_in``, instance, kind
+       (flop or lockup latch) and clock
+
+Each timing model is written in a session that loads only its own corner.
+With both corners loaded, the fast model would take the slow corner's
+clock-to-output delays and hide hold misses at the top level. The models
+are written without the ports' driving cells, so the top level adds its
+own drivers once. Paths inside the block that the constraints bound with
+``-to`` exceptions (the synchronized crossings between ``tck`` and
+``clk``) are left out of the models, so they are timed only inside the
+block. One set of
+extraction rules serves both corners, so both models read the same SPEF.
+
+The TAP instructions, the MBIST_STATUS layout and the macro order of the
+fail bits are in the Interface document, section TAP, and the scan ports
+in its section Scan. The chain file above gives the order of the flops on
+each chain.
+
 Power
 -----
 
