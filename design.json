@@ -83,7 +83,7 @@
       "+test=fills",
       "+test=control",
       "+test=epoch",
-      "+test=tap",
+      "+test=tap +stuck_ram=u_ks_w0_m2 +bist_expect=0004",
       "+test=framing",
       "+test=rewrite"
     ]

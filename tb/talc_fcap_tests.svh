@@ -159,6 +159,11 @@
     word_t word1;
     int outer;
     int inner;
+    logic [13:0] bist_expect;
+
+    // A run with +stuck_ram gives one macro a fault and names its fail bit
+    bist_expect = '0;
+    void'($value$plusargs("bist_expect=%h", bist_expect));
 
     bring_up();
     stim.vxlan_push_record(1, word0, word1, outer, inner);
@@ -1098,6 +1103,11 @@
     word_t word1;
     int outer;
     int inner;
+    logic [13:0] bist_expect;
+
+    // A run with +stuck_ram gives one macro a fault and names its fail bit
+    bist_expect = '0;
+    void'($value$plusargs("bist_expect=%h", bist_expect));
 
     bring_up();
     stim.vxlan_push_record(1, word0, word1, outer, inner);
@@ -1165,10 +1175,10 @@
       tap_dr(64'h0, 15, value);
     if (value[0] !== 1'b1)
       fail("MBIST_STATUS never showed done");
-    else if (value[14:1] !== 14'h0)
-      fail($sformatf("MBIST_STATUS fail bits %04h", value[14:1]));
+    else if (value[14:1] !== bist_expect)
+      fail($sformatf("MBIST_STATUS fail bits %04h, expected %04h", value[14:1], bist_expect));
     else
-      $display("MBIST done, 14 macros pass");
+      $display("MBIST done, fail bits %04h as expected", value[14:1]);
     tap_logic_reset();
     repeat (40) @(posedge clk);
     expect_status(32'hB, 32'h2, "after Test-Logic-Reset");
