@@ -73,8 +73,20 @@ proc restore_port_buffers {buffer_prefix net_prefix single} {
       [$buffer findITerm Y] connect $net
     }
     set pin [[lindex [$bterm getBPins] 0] getBBox]
+    set height [$buffer_master getHeight]
     set x [expr {min(max([$pin xMin], [$core xMin]), [$core xMax] - [$buffer_master getWidth])}]
-    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - [$buffer_master getHeight])}]
+    set y [expr {min(max([$pin yMin], [$core yMin]), [$core yMax] - $height)}]
+
+    # The header inputs switch every cycle at peak load. Packed into the edge
+    # rows, their buffers gave the worst static IR drop of run r11, so on the
+    # north and south edges input buffers step inward over several rows.
+    # Output buffers stay at the pin, since their paths have less to spare.
+    set step [expr {$restored % $::port_buffer_rows}]
+    if {[$bterm getIoType] eq "INPUT" && [$pin yMin] >= [$core yMax]} {
+      set y [expr {$y - $step * $height}]
+    } elseif {[$bterm getIoType] eq "INPUT" && [$pin yMax] <= [$core yMin]} {
+      set y [expr {$y + $step * $height}]
+    }
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
     incr restored

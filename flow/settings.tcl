@@ -88,6 +88,7 @@ set scan_out_inverter INVx2_ASAP7_75t_R
 set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFLQ* DHL* DLL*}
 set place_density 0.62
 set port_buffer BUFx4_ASAP7_75t_R
+set port_buffer_rows 16        ;# depth over which edge port buffers spread
 set clock_ports {clk clk_lite tck}
 
 # ROUTING
