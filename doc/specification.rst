@@ -693,8 +693,19 @@ bump's current crossed up to 50 um of a 12.5 ohm strap, and the drop was
 among the input port buffers, where M6 carried the current up to 10.8 um
 to the next M7 strap. M7 straps of half the width at twice the density
 cost no more tracks and halve that way: 2.36% on VDD and 2.19% on VSS
-(run r09). The VDD peak is still among those port buffers, with 0.3 mV to
-spare.
+(run r09). The route stage then restored more port buffers at their pins,
+and about 500 of them stood in the five rows under the header-in pins,
+with ten times the power of the rows below. The drop rose to 2.75% and
+2.61% there (run r11). It read 5.6 mV 4 um below those rows and 19 mV in
+the top two, so it arose in the rails and their via stacks up to the M5
+straps, not in the mesh.
+
+- Input port buffers on the north and south edges are spread inward over
+  16 rows, each by its count modulo 16. Output port buffers stay at their
+  pins, since their paths have less slack to give.
+
+With the buffers spread, the drop is 1.94% on VDD and 1.73% on VSS (run
+r12), still highest in the top rows under the header-in pins.
 
 Budgets
 -------

@@ -133,3 +133,27 @@ cause, the fix and the figures before and after. The pictures are made by
      - not measured
      - 161,520 routed
      - `r08_power_mesh.rst <r08_power_mesh.rst>`_
+   * - r11
+     - ce96fc7
+     - GDS of r10; whole sign-off run, ir failed, timing audits running at
+       this record
+     - +36.8 (sign-off, func SS)
+     - 0
+     - +5.3 (sign-off, every mode, FF)
+     - 0
+     - 0 (router); routing check passes; DRC passes (89,657 markers in
+       stock-block rules, 173 windows)
+     - not measured
+     - 161,520 routed
+     - `r11_whole_signoff.rst <r11_whole_signoff.rst>`_
+   * - r12
+     - b66607e
+     - GDS; sign-off power, ir, slack and electrical pass
+     - +24.2 (sign-off, func SS)
+     - 0
+     - +9.5 (sign-off, every mode, FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - 164,242 routed
+     - `r12_port_buffer_rows.rst <r12_port_buffer_rows.rst>`_
