@@ -275,8 +275,10 @@ are written without the ports' driving cells, so the top level adds its
 own drivers once. Paths inside the block that the constraints bound with
 ``-to`` exceptions (the synchronized crossings between ``tck`` and
 ``clk``) are left out of the models, so they are timed only inside the
-block. One set of
-extraction rules serves both corners, so both models read the same SPEF.
+block. The models describe the functional mode, in which ``test_mode``
+holds ``scan_out`` at 0, so those 16 outputs have no arcs. Shift timing
+at the block's ports is the SDC's shift mode. One set of extraction rules
+serves both corners, so both models read the same SPEF.
 
 The TAP instructions, the MBIST_STATUS layout and the macro order of the
 fail bits are in the Interface document, section TAP, and the scan ports

@@ -78,6 +78,30 @@ changed the hold repair as well, which added 2,351 delay cells. Nothing
 in this change asks for them, and the count varies from one placement
 to the next.
 
+Following each delay cell of r12 through any further delay cells and
+buffers to the first other pin it drives gives where the hold repair
+spent them:
+
+.. list-table::
+   :header-rows: 1
+
+   * - First pin driven
+     - Delay cells
+   * - ``SI`` of a scan flop (scan hops)
+     - 17,072
+   * - ``D`` of a flop
+     - 4,780
+   * - macro inputs
+     - 611
+   * - inputs of logic gates
+     - 1,403
+
+Scan hops take 72% of them. The flow repairs hold on global-route
+estimates with 15 ps in hand (run r05), because sign-off's extraction read
+hold up to 15 ps worse, so every direct hop within that margin gets a
+cell. A hold repair on the routed and extracted layout, with a smaller
+margin, is the next step towards the planned cell count.
+
 The project's own checks on the routed netlist and layout pass: layout
 7 of 7 (utilization 55.5%, SLVT 2.0% of 164,242 cells, chains of 2,089
 to 2,090 flops), scan shift 16 of 16 chains, four-state reset 22 of 22,
