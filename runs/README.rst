@@ -148,7 +148,8 @@ cause, the fix and the figures before and after. The pictures are made by
      - `r11_whole_signoff.rst <r11_whole_signoff.rst>`_
    * - r12
      - b66607e
-     - GDS; sign-off power, ir, slack and electrical pass
+     - GDS; sign-off power, ir, slack, electrical, routing, LVS and twelve
+       more pass; DRC and the port audits not reported
      - +24.2 (sign-off, func SS)
      - 0
      - +9.5 (sign-off, every mode, FF)

@@ -8,13 +8,15 @@ first, on its own. Later, layout run r12 and its partial sign-off run
 shared the machine with it in build folders of their own, and memory in
 use stayed under 38 GB of 47.
 
-When this record was written the run had gone for about three and a half
+When this record was last written the run had gone for five and a half
 hours and reported 23 checks, and three as not applicable. Its checks
 clocks, sdc, constrained, exceptions, levels and record were still
-running in the port audits of the timing sessions: the functional and
-shift audits at the slow corner had started after about an hour, and the
-audit of the MBIST mode had not started. In r07 each audit took about
-three hours.
+running in the port audits of the timing sessions. The functional and
+shift audits at the slow corner started about one hour in and took about
+three hours each. The MBIST audit could start only when one of them had
+ended, four hours in, and was in the second of its two passes over the
+2,224 ports, at about 14 ports a minute, so the run could not end before
+the session did.
 
 Result
 ------

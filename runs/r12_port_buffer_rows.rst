@@ -107,12 +107,34 @@ The project's own checks on the routed netlist and layout pass: layout
 to 2,090 flops), scan shift 16 of 16 chains, four-state reset 22 of 22,
 March C- 45 of 45 with the injected faults failing their own macros.
 
+A second partial run on this layout, at commit 34dfaf8 (the same flow,
+with the tap run's injected macro fault in the bench), ran the checks that
+do not rest on the port audits (``--only size,design,structure,placement,
+grid,crossings,equiv,rtl,gatesim,macros,parasitics,corners,routing,drc,lvs``).
+When this record was last written it had reported::
+
+  PASS  size         2 of 2 items passed
+  PASS  structure    7 of 7 items passed
+  PASS  placement    4 of 4 items passed
+  PASS  design       14 of 14 items passed
+  PASS  grid         7 of 7 items passed
+  PASS  crossings    12 of 12 items passed
+  PASS  lvs          7 of 7 items passed
+  PASS  equiv        6 of 6 items passed
+  PASS  macros       11 of 11 items passed
+  PASS  parasitics   3 of 3 items passed
+  PASS  corners      14 of 14 items passed
+  PASS  rtl          7 of 7 items passed
+  PASS  gatesim      24 of 24 items passed
+  PASS  routing      6 of 6 items passed
+
 What was not run
 ----------------
 
-The other checks of the sign-off command did not run on this layout.
-Routing, DRC and LVS passed on r10 (run r11), and this change moves only
-placed cells. The next whole run is on this layout.
+DRC was still running on this layout at that time. The checks behind the
+port audits (clocks, sdc, constrained, exceptions, levels) and record have
+not run on it. Neither has the whole command in one run: the next whole
+run is on this layout.
 
 .. image:: images/r12_routed.png
    :width: 160
