@@ -162,10 +162,12 @@ checks: $(PLACED).odb
 	@mkdir -p $(CHECK_DIR)
 	$(call layout_check,checks/layout_targets.tcl,$(CHECK_DIR)/layout_targets.log)
 
-# The whole flow to GDS and every sign-off check. Four jobs keep the run
-# within the machine's memory at this size.
+# The whole flow to GDS and every sign-off check. With nine jobs the three
+# port audits at the slow corner, which take hours each at this size, run
+# side by side. In run r13 the routing check and the command itself took
+# about 12 GB each at their peaks, and each audit about 3.6 GB.
 signoff: gds views synth handoff
-	signoff run signoff/talc_fcap.toml -j 4
+	signoff run signoff/talc_fcap.toml -j 9
 
 # CI
 # The bench runs beside the layout. Once placement is done, the equivalence

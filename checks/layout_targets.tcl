@@ -253,8 +253,9 @@ result routing_layers $faults "signals M1 to $top_signal, $wires, supply on [joi
 
 # SCAN CHAINS
 # Each chain is traced from scan_in[k] through the SI pins to scan_out[k],
-# looking through the buffers, hold buffers and inverter pairs that repair
-# put on the way. The shift simulation checks the polarity.
+# looking through the buffers, hold buffers and inverters (clock inverters
+# among them) that repair put on the way. The shift simulation checks the
+# polarity.
 proc reach {net} {
   set found {}
   set nets [list $net]
@@ -270,7 +271,7 @@ proc reach {net} {
         dict set found latch $inst
       } elseif {[string match AND* $master]} {
         dict lappend found gate $inst
-      } elseif {[regexp {^(BUF|HB|INV)} $master]} {
+      } elseif {[regexp {^(BUF|HB|INV|CKINV)} $master]} {
         lappend nets [[$inst findITerm Y] getNet]
       }
     }
@@ -339,7 +340,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
         set reached 1
       }
       foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV)} [[[$iterm getInst] getMaster] getName]]} {
+        if {[$iterm isInputSignal] && [regexp {^(BUF|HB|INV|CKINV)} [[[$iterm getInst] getMaster] getName]]} {
           lappend nets [[[$iterm getInst] findITerm Y] getNet]
         }
       }
