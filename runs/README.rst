@@ -7,7 +7,9 @@ ideal clocks and placement parasitics. Area is standard cells without the
 macros (20,269 um2). From r04 on, timing is the sign-off command's, with
 extracted parasitics, where the row says so. Each row's record gives the
 cause, the fix and the figures before and after. The pictures are made by
-``make picture`` and scaled down.
+``make picture`` and scaled down. ``signoff.csv`` holds the headline
+figures of the last whole run (r13), written by the sign-off command's
+``--record`` option and committed as written.
 
 .. list-table::
    :header-rows: 1
@@ -158,3 +160,29 @@ cause, the fix and the figures before and after. The pictures are made by
      - not measured
      - 164,242 routed
      - `r12_port_buffer_rows.rst <r12_port_buffer_rows.rst>`_
+   * - r13
+     - 841e3a8
+     - GDS of r12; whole sign-off run, SIGNOFF PASS (28 checks pass, six
+       not applicable)
+     - +24.2 (sign-off, func SS)
+     - 0
+     - +9.5 (sign-off, every mode, FF)
+     - 0
+     - 0 (router); routing check passes; DRC passes (82,529 markers in
+       stock-block rules, 173 windows)
+     - 24,738
+     - 164,242 routed
+     - `r13_whole_signoff.rst <r13_whole_signoff.rst>`_
+   * - r14
+     - e158a84 (branch ``scan-order-by-gate``)
+     - GDS; sign-off slack, electrical, power, ir, structure, crossings,
+       size, placement, design, grid and LVS pass; routing, DRC and the
+       port audits not reported
+     - +18.3 (sign-off, func SS)
+     - 0
+     - +9.2 (sign-off, every mode, FF)
+     - 0
+     - 0 (router)
+     - not measured
+     - 148,206 routed
+     - `r14_scan_order_by_gate.rst <r14_scan_order_by_gate.rst>`_
