@@ -127,13 +127,13 @@ What failed or went unchecked
   and record, for the reasons in the summary.
 - DRC ran on 173 of the 864 windows that the command draws, and 82,529
   markers lie in the 16 rules that stock blocks break too.
-- The run judged the layout of r12 as built in the session before. Every
-  input of synthesis and of each layout stage at commit 841e3a8 has the
-  content recorded in that build's stamps. The flow wrote identical DEF
-  files from the scan stitch to the route with four and with eight
-  threads (run r14), but the release run of ``make signoff`` from a clean
-  checkout, which repeats synthesis, placement and the GDS merge as well,
-  has not been made.
+- The run judged the layout of r12 as built in the session before. A
+  clean clone of commit 7be037b (whose synthesis and layout inputs are
+  those of 841e3a8) then rebuilt the synthesized netlist, the floorplan,
+  placed, detail-placed and routed DEF files and the routed netlist byte
+  for byte, and a GDS that klayout's layout comparison finds identical,
+  though the two files' checksums differ. The release run of ``make signoff``, which runs the command
+  on such a clean build, has not been made.
 - The project's own checks passed on this layout in run r12 (layout 7 of
   7, scan shift 16 of 16, four-state reset 22 of 22, March C- 45 of 45).
 - The placed cell count, 164,242 routed, is three times the plan's
