@@ -174,7 +174,7 @@ figures of the last whole run (r13), written by the sign-off command's
      - 164,242 routed
      - `r13_whole_signoff.rst <r13_whole_signoff.rst>`_
    * - r14
-     - e158a84 (branch ``scan-order-by-gate``)
+     - b07bbc3 (branch ``scan-order-by-gate``)
      - GDS; sign-off slack, electrical, power, ir, structure, crossings,
        size, placement, design, grid and LVS pass; routing, DRC and the
        port audits not reported

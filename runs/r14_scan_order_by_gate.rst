@@ -1,7 +1,7 @@
 r14: scan chains ordered by clock gate
 ======================================
 
-Run r14 is the flow of commit e158a84, on the branch
+Run r14 is the flow of commit b07bbc3, on the branch
 ``scan-order-by-gate``. Its one change is the order of the flops within
 each scan chain, made in the scan stitch. Chain membership, bands, ports
 and lockup latches stay as they were in r12. The change stays off main
