@@ -175,8 +175,8 @@ figures of the last whole run (r13), written by the sign-off command's
      - `r13_whole_signoff.rst <r13_whole_signoff.rst>`_
    * - r14
      - b07bbc3 (branch ``scan-order-by-gate``)
-     - GDS; sign-off slack, electrical, power, ir, LVS, equiv and ten
-       more pass; routing, DRC, gatesim and the port audits not reported
+     - GDS; sign-off slack, electrical, power, ir, routing, LVS, gatesim
+       and eleven more pass; DRC and the port audits not reported
      - +18.3 (sign-off, func SS)
      - 0
      - +9.2 (sign-off, every mode, FF)

@@ -157,8 +157,9 @@ Not run on r14's layout: the sign-off checks bench, coverage and mutants
 constrained and exceptions, and the whole command in one run. A further
 partial run (``--only routing,drc,lvs,gatesim,equiv,rtl,grid,placement,
 macros,parasitics,corners,size,design``) had passed size, placement,
-design, grid, LVS, macros, equiv, parasitics, corners and rtl when this
-record was written; gatesim, routing and DRC were still running. The flow's other stages and the hold margin are unchanged.
+design, grid, LVS, macros, equiv, parasitics, corners, rtl, routing (6 of
+6) and gatesim (24 of 24) when this record was written; DRC was still
+running. The flow's other stages and the hold margin are unchanged.
 The next whole run is on this layout, and the change lands on main when it
 passes.
 
