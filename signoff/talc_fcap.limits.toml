@@ -98,3 +98,11 @@ min = 530
 [[goal]]
 figure = "bench_hit_latency_cycles"
 max = 24
+
+# Outline fixed at RTL freeze: 22,775 um2 of cells, 172 um2 of taps and
+# 20,269 um2 of macros at 53% utilization give 81,500 um2 of core, drawn as
+# 152.6 by 534.1 um (3.5 to 1); the die with its margin is 82,988 um2.
+[[goal]]
+figure = "die_area_um2"
+min = 82500
+max = 83500
