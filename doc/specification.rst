@@ -884,8 +884,11 @@ Test
 ----
 
 - Full scan with clock gating: 16 chains, ordered by placement, with
-  lengths within 2% of each other. Lockup latches go where a chain crosses
-  from the ``clk`` tree to the ``clk_lite`` tree. The TAP flops stay out of
+  lengths within 2% of each other. Each chain takes one band of the strip,
+  and within it the flops behind each clock gate run together, because a
+  hop between two gates' branches gets no reconvergence credit below the
+  gates and needs a hold delay cell two times in three. Lockup latches go
+  where a chain crosses from the ``clk`` tree to the ``clk_lite`` tree. The TAP flops stay out of
   the chains, since they control test, and no chain ends on a
   synchronizer's first stage.
 - Every clock gate is an ``ICGx1`` with ``scan_en`` on its test enable.

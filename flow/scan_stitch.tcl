@@ -50,6 +50,16 @@ proc clock_root {net} {
   }
 }
 
+# The clock gate behind a clock pin, or the clock net of a flop that no gate
+# feeds. Before the tree, a flop's clock net comes straight from either.
+proc clock_gate {net} {
+  set driver [driver_of $net]
+  if {$driver ne "NULL" && [string match ICG* [[[$driver getInst] getMaster] getName]]} {
+    return [[$driver getInst] getName]
+  }
+  return [$net getName]
+}
+
 # FLOPS
 set flops {}
 foreach inst [$block getInsts] {
@@ -81,9 +91,14 @@ place_near $inverter [$box xMin] [$box yMin]
 # CHAINS
 # Flops are cut into equal bands from the south, one chain a band. Within a
 # band the flops of each clock tree run as one stretch, so that a chain needs
-# at most one lockup latch per tree it leaves. Each stretch runs east through
-# the upper half of its flops and back west through the lower half, so that
-# the chain starts and ends at its ports on the west edge.
+# at most one lockup latch per tree it leaves. Within a stretch the flops of
+# each clock gate run together, from the northmost gate's group south. A hop
+# between two gates' branches has no common clock path below the gates, so
+# the derate on both branches counts against its hold, and in run r12 two
+# thirds of those hops took a delay cell against one in forty within a gate.
+# Each group runs east through the upper half of its flops and back west
+# through the lower half, so that the chain starts and ends at its ports on
+# the west edge.
 set lockups 0
 set report [open $stage_dir/scan_chains.tsv w]
 puts $report "chain\tposition\tinstance\tkind\tclock"
@@ -96,10 +111,24 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   }
   set order {}
   foreach clock [lsort [array names tree]] {
-    set stretch $tree($clock)
-    set middle [expr {[llength $stretch] / 2}]
-    foreach entry [concat [lsort -integer -index 1 [lrange $stretch $middle end]] [lsort -integer -decreasing -index 1 [lrange $stretch 0 $middle-1]]] {
-      lappend order [lindex $entry 0]
+    array unset branch
+    foreach entry $tree($clock) {
+      lappend branch([clock_gate [[[lindex $entry 0] findITerm CLK] getNet]]) $entry
+    }
+    set groups {}
+    foreach name [array names branch] {
+      set sum 0
+      foreach entry $branch($name) {
+        incr sum [lindex $entry 2]
+      }
+      lappend groups [list $name [expr {$sum / [llength $branch($name)]}]]
+    }
+    foreach group [lsort -integer -decreasing -index 1 $groups] {
+      set stretch $branch([lindex $group 0])
+      set middle [expr {[llength $stretch] / 2}]
+      foreach entry [concat [lsort -integer -index 1 [lrange $stretch $middle end]] [lsort -integer -decreasing -index 1 [lrange $stretch 0 $middle-1]]] {
+        lappend order [lindex $entry 0]
+      }
     }
   }
 
