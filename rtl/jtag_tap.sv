@@ -156,10 +156,20 @@ module jtag_tap (
     if (!tap_reset_n) begin
       ir_shift <= 4'd0;
       dr_shift <= 32'd0;
-      tdo_q <= 1'b0;
     end else begin
       ir_shift <= ir_shift_next;
       dr_shift <= dr_shift_next;
+    end
+  end
+
+  // TDO is cleared by trst_n as well, so that it is known from power-up
+  // and not only from the first tck edge.
+  always_ff @(posedge tck or negedge trst_n) begin
+    if (!trst_n) begin
+      tdo_q <= 1'b0;
+    end else if (!tap_reset_n) begin
+      tdo_q <= 1'b0;
+    end else begin
       tdo_q <= tdo_next;
     end
   end
