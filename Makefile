@@ -23,7 +23,7 @@ SDC := constraints/talc_fcap.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 PLACED := $(FLOW_DIR)/6_detail_place
 
-.PHONY: synth place cts route gds views handoff bumps equiv early checks picture congestion ci signoff FORCE
+.PHONY: synth place cts route gds views handoff bumps equiv early checks picture congestion ci signoff own-checks layout-targets census FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -96,6 +96,16 @@ $(PLACED).png: $(PLACED).odb flow/picture.tcl
 $(FLOW_DIR)/final.png: $(FLOW_DIR)/final.def flow/picture.tcl
 	$(call picture,$<,$@)
 
+# Placed cells of the routed layout by kind: logic, registers, the
+# inverters behind the registers' QN outputs, clock gates, hold cells, port
+# buffers, clock tree and taps.
+census: $(FLOW_DIR)/census.txt
+
+$(FLOW_DIR)/census.txt: $(ROUTED).odb flow/cell_census.tcl
+	CENSUS_LAYOUT=$(ROUTED).odb $(call layout_check,flow/cell_census.tcl,$(FLOW_DIR)/census.log) > /dev/null
+	sed -n '/^cell census/,$$p' $(FLOW_DIR)/census.log > $@
+	cat $@
+
 # The global route's congestion table and its overflow stand in the log; a
 # report of crowded places is written only where the route overflows.
 congestion: $(FLOW_DIR)/congestion.log
@@ -162,12 +172,53 @@ checks: $(PLACED).odb
 	@mkdir -p $(CHECK_DIR)
 	$(call layout_check,checks/layout_targets.tcl,$(CHECK_DIR)/layout_targets.log)
 
-# The whole flow to GDS and every sign-off check. With nine jobs the three
-# port audits at the slow corner, which take hours each at this size, run
-# side by side. In run r13 the routing check and the command itself took
-# about 12 GB each at their peaks, and each audit about 3.6 GB.
+# The whole flow to GDS, every sign-off check, and then the project's own
+# checks on the same routed netlist and layout: the scan shift through every
+# chain, the four-state reset, March C- through the TAP and the layout
+# targets. With nine jobs the three port audits at the slow corner, which
+# take hours each at this size, run side by side. In run r13 the routing
+# check and the command itself took about 12 GB each at their peaks, and
+# each audit about 3.6 GB. SIGNOFF_ARGS passes --record or --release.
+SIGNOFF_ARGS ?=
+OWN_DIR := $(BUILD)/own
+OWN_CHECKS := scan-shift xreset mbist-gate layout-targets
+
 signoff: gds views synth handoff
-	signoff run signoff/talc_fcap.toml -j 9
+	@status=0; \
+	signoff run signoff/talc_fcap.toml -j 9 $(SIGNOFF_ARGS) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+# Each own check logs into build/own, and the summary gives the last result
+# line of each. A check without one has failed.
+own-checks: $(ROUTED).odb
+	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR)
+	@failed=0; \
+	for check in $(OWN_CHECKS); do \
+	  echo "running $$check on $(ROUTED)"; \
+	  $(MAKE) --no-print-directory $$check NETLIST=$(ROUTED).v SCAN_CHAINS=$(FLOW_DIR)/scan_chains.tsv \
+	    CHECK_LAYOUT=$(ROUTED).odb > $(OWN_DIR)/$$check.log 2>&1; \
+	  echo $$? > $(OWN_DIR)/$$check.status; \
+	done; \
+	echo "own checks on $(ROUTED):"; \
+	for check in $(OWN_CHECKS); do \
+	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OWN_DIR)/$$check.log | tail -1); \
+	  if [ "$$(cat $(OWN_DIR)/$$check.status)" = 0 ] && [ -n "$$line" ]; then \
+	    echo "PASS  $$check  $$line"; \
+	  else \
+	    echo "FAIL  $$check  $${line:-no result}, see $(OWN_DIR)/$$check.log"; \
+	    failed=$$((failed + 1)); \
+	  fi; \
+	done; \
+	test $$failed -eq 0
+
+# The layout targets on the routed layout, where make checks takes the
+# placed one.
+CHECK_LAYOUT ?= $(ROUTED).odb
+
+layout-targets:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_LAYOUT=$(CHECK_LAYOUT) $(call layout_check,checks/layout_targets.tcl,$(CHECK_DIR)/layout_targets_routed.log)
 
 # CI
 # The bench runs beside the layout. Once placement is done, the equivalence

@@ -713,45 +713,51 @@ Budgets
 Cells
 ~~~~~
 
-The plan estimated about 54,000 cells after synthesis at four slots, of
-which about 26,000 flops, and held the placed count to 50,000. Synthesis of
-the frozen RTL gives 117,341 cells with 33,484 registers (r03, the same
-netlist in r04), about 2.2 times the estimate. ``REWRITE_SLOTS`` stays at
-4, since three slots would not bring the count near the plan (Design
-review, row 13). The limits carry a ceiling of 100,000 synthesized cells,
-which sign-off applies to the synthesized netlist with a factor of 1.5
-(Design review, row 10).
+The requirements' figure of about 50,000 placed cells was an estimate made
+before trial synthesis, and so was the plan's 54,000 synthesized cells.
+Trial synthesis of the whole RTL at four slots (run r01) measured 112,869
+cells with 30,084 registers, and the frozen RTL gives 117,341 cells with
+33,484 registers (run r03). That measurement is the planned size from then
+on. About a quarter of the cells (26,446 in r01) are the inverters behind
+the registers' ``QN`` outputs, since the kit's scan flops drive ``QN``
+only and synthesis keeps every register at the RTL's polarity. Per unit the
+miss tracker takes about 19,000 cells, the completion ring and the shifter
+about 10,000 each, each rewrite slot about 8,000, the checksum fold 7,000,
+egress 6,400 and the 14 wrappers with their BIST compare and test
+registers about 10,000.
 
-The routed layout of run r04, without fill:
+``REWRITE_SLOTS`` stays at 4. At three slots the block would still have
+about 105,000 synthesized cells, far from 50,000, while the requirements
+define the peak workload with four-slot actions (Design review, row 13).
+
+The layout adds cells to the synthesized netlist, and the placed count is
+planned as follows.
 
 .. list-table::
    :header-rows: 1
 
-   * - Cells
-     - Count
-   * - All standard cells
-     - 156,139
-   * - Tap and end cells
+   * - Kind
+     - Planned
+   * - Synthesized logic and registers, with scan
+     - about 117,000
+   * - Port buffers, one or two a port
+     - about 2,500
+   * - Clock tree, with the early macro taps
+     - about 2,400
+   * - Tap cells
      - 7,776
-   * - Clock tree buffers
-     - 2,438
    * - Hold cells
-     - 16,630
-   * - RVT, with the taps
-     - 146,790
-   * - LVT
-     - 6,349
-   * - SLVT
-     - 3,000 (1.9%)
+     - at most 10,000
+   * - Placed cells
+     - about 140,000
 
-Utilization is then 55.1%. Hold repair after the clock tree added 11,230
-hold cells and repair on the global routes 5,400 more. The kit's ``HB``
-delay cells are allowed for hold repair only. Of the hold cells in the
-routed layout, 11,706 sit on scan shift paths in front of ``SI`` pins,
-3,591 in front of ``D`` pins and 1,333 elsewhere. The scan share is a known
-cost of chains ordered by placement but not by clock leaf, since
-neighbouring flops on different leaves see the skew between them on a
-shift path with no logic.
+The limits carry a ceiling of 100,000 synthesized cells, which sign-off
+applies to the synthesized netlist with a factor of 1.5 (Design review,
+row 10). The hold cells are held down by the scan order: each chain takes
+the flops of one clock gate together, since a shift hop between two gates'
+branches has no common clock path below the gates and took a hold cell two
+times in three in run r12, against one time in forty within one gate. The
+measured count by kind, from the signed-off layout, stands in the README.
 
 Timing per stage
 ~~~~~~~~~~~~~~~~
