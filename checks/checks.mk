@@ -1,9 +1,12 @@
 # NETLIST CHECKS
-# The latest netlist of the flow, by stage number, unless NETLIST and
-# SCAN_CHAINS name other files.
+# The latest netlist of the flow, by stage number, and the test
+# descriptions of make stil and make svf, unless NETLIST, SCAN_CHAINS, STIL
+# and SVF name other files.
 GL_DIR := build/gl
 NETLIST ?= $(shell ls -v build/flow/[0-9]*_*.v 2> /dev/null | tail -1)
 SCAN_CHAINS ?= build/flow/scan_chains.tsv
+STIL ?= build/handoff/talc_fcap.stil
+SVF ?= build/handoff/talc_fcap_mbist.svf
 
 GL_CELL_DIR := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 GL_CELLS := $(addprefix $(GL_CELL_DIR)/,asap7sc7p5t_SEQ_RVT_TT_220101.v asap7sc7p5t_AO_RVT_TT_201020.v \
@@ -61,16 +64,17 @@ define gl_total
 endef
 
 # SCAN SHIFT
-# The chain list gives each chain's flops and lockup latches.
+# The chain flush of the STIL description, played on the netlist. The STIL's
+# chains must list the same flops in the same order as the chain list.
 scan-shift:
 	@rm -rf $(GL_DIR)/scan_shift && mkdir -p $(GL_DIR)/scan_shift
-	$(call gl_netlist,$(GL_DIR)/scan_shift/talc_fcap.v)
+	@test -f "$(STIL)" || { echo "FAIL no STIL description at '$(STIL)': run make stil"; exit 1; }
 	@test -f "$(SCAN_CHAINS)" || { echo "FAIL no chain list at '$(SCAN_CHAINS)'"; exit 1; }
-	awk -F'\t' 'NR > 1 { if ($$4 == "flop") flops[$$1]++; else latches[$$1]++; seen[$$1] = 1 } \
-	  END { for (chain in seen) print chain, flops[chain] + 0, latches[chain] + 0 }' \
-	  $(SCAN_CHAINS) | sort -n > $(GL_DIR)/scan_shift/chains.txt
-	$(call gl_run,scan_shift_tb,$(GL_DIR)/scan_shift/shift.log,checks/scan_shift/scan_shift_tb.sv rtl/talc_pkg.sv \
-	  $(GL_DIR)/scan_shift/talc_fcap.v $(GL_MACROS) $(GL_CELLS) +chains=$(GL_DIR)/scan_shift/chains.txt)
+	python3 checks/scan_shift/stil_vectors.py $(STIL) --chain-list $(SCAN_CHAINS) \
+	  --vectors $(GL_DIR)/scan_shift/vectors.txt --cells $(GL_DIR)/scan_shift/scan_cells.sv
+	$(call gl_netlist,$(GL_DIR)/scan_shift/talc_fcap.v)
+	$(call gl_run,scan_shift_tb,$(GL_DIR)/scan_shift/shift.log,checks/scan_shift/scan_shift_tb.sv $(GL_DIR)/scan_shift/scan_cells.sv \
+	  $(GL_DIR)/scan_shift/talc_fcap.v $(GL_MACROS) $(GL_CELLS) +vectors=$(GL_DIR)/scan_shift/vectors.txt)
 	$(call gl_total,$(GL_DIR)/scan_shift/shift.log)
 
 # FOUR-STATE RESET
@@ -84,22 +88,57 @@ xreset:
 	$(call gl_total,$(GL_DIR)/xreset/rtl.log $(GL_DIR)/xreset/netlist.log)
 
 # MEMORY BIST
-# A clean run expects every macro to pass. Two more runs each give one macro
-# a stuck bit, a key-store macro (index 4) and a header-buffer macro (index
-# 12), and expect that macro's fail bit alone.
+# The SVF, played on the netlist. A clean run expects every macro to pass.
+# Two more runs each give one macro a stuck bit, a key-store macro and a
+# header-buffer macro, and expect that macro's fail bit alone, at the place
+# that the SVF's fail map gives it.
 MBIST_DIR := $(GL_DIR)/mbist_gate
-MBIST_SOURCES = checks/mbist_gate/mbist_tb.sv rtl/talc_pkg.sv $(GL_MACROS) $(GL_CELLS)
+MBIST_SOURCES = checks/mbist_gate/mbist_tb.sv $(GL_MACROS) $(GL_CELLS) +cycles=$(MBIST_DIR)/cycles.txt
+KEY_STORE_STUCK := u_ks_w1_m1.u_ram
+HEADER_BUFFER_STUCK := u_hb_m2.u_ram
+
+# $(call mbist_stuck,RUN,MASTER,INSTANCE)
+define mbist_stuck
+	sed 's/^ $(2) \(\\$(subst .,\.,$(3)) \)/ $(2)_stuck \1/' $(MBIST_DIR)/talc_fcap.v > $(MBIST_DIR)/$(1).v
+	@grep -q '^ $(2)_stuck ' $(MBIST_DIR)/$(1).v || { echo "FAIL no macro $(3) in $(NETLIST)"; exit 1; }
+	$(call gl_run,mbist_tb,$(MBIST_DIR)/$(1).log,$(MBIST_DIR)/$(1).v $(MBIST_SOURCES) \
+	  checks/mbist_gate/$(2)_stuck.sv +stuck=$(3))
+endef
 
 mbist-gate:
 	@rm -rf $(MBIST_DIR) && mkdir -p $(MBIST_DIR)
+	@test -f "$(SVF)" || { echo "FAIL no BIST description at '$(SVF)': run make svf"; exit 1; }
+	python3 checks/mbist_gate/svf_cycles.py $(SVF) --cycles $(MBIST_DIR)/cycles.txt
 	$(call gl_netlist,$(MBIST_DIR)/talc_fcap.v)
 	$(call gl_run,mbist_tb,$(MBIST_DIR)/clean.log,$(MBIST_DIR)/talc_fcap.v $(MBIST_SOURCES))
-	sed 's/^ fakeram_256x128 \(\\u_ks_w1_m1\.u_ram \)/ fakeram_256x128_stuck \1/' $(MBIST_DIR)/talc_fcap.v > $(MBIST_DIR)/key_store.v
-	@grep -q '^ fakeram_256x128_stuck ' $(MBIST_DIR)/key_store.v || { echo "FAIL no macro u_ks_w1_m1.u_ram in $(NETLIST)"; exit 1; }
-	$(call gl_run,mbist_tb,$(MBIST_DIR)/key_store.log,$(MBIST_DIR)/key_store.v $(MBIST_SOURCES) \
-	  checks/mbist_gate/fakeram_256x128_stuck.sv +expect_fail=0010)
-	sed 's/^ fakeram7_64x256 \(\\u_hb_m2\.u_ram \)/ fakeram7_64x256_stuck \1/' $(MBIST_DIR)/talc_fcap.v > $(MBIST_DIR)/header_buffer.v
-	@grep -q '^ fakeram7_64x256_stuck ' $(MBIST_DIR)/header_buffer.v || { echo "FAIL no macro u_hb_m2.u_ram in $(NETLIST)"; exit 1; }
-	$(call gl_run,mbist_tb,$(MBIST_DIR)/header_buffer.log,$(MBIST_DIR)/header_buffer.v $(MBIST_SOURCES) \
-	  checks/mbist_gate/fakeram7_64x256_stuck.sv +expect_fail=1000)
+	$(call mbist_stuck,key_store,fakeram_256x128,$(KEY_STORE_STUCK))
+	$(call mbist_stuck,header_buffer,fakeram7_64x256,$(HEADER_BUFFER_STUCK))
 	$(call gl_total,$(MBIST_DIR)/clean.log $(MBIST_DIR)/key_store.log $(MBIST_DIR)/header_buffer.log)
+
+# TEST DESCRIPTIONS
+# The STIL and SVF for the test team, written from the routed database. The
+# trace walks each chain through the netlist from scan_in to scan_out and
+# reads the ports and the macros' places.
+TEST_DIR := build/handoff
+TEST_TRACE := $(TEST_DIR)/talc_fcap_scan_trace.tsv $(TEST_DIR)/talc_fcap_ports.tsv $(TEST_DIR)/talc_fcap_macro_places.tsv
+
+.PHONY: stil svf
+
+stil: $(TEST_DIR)/talc_fcap.stil
+
+svf: $(TEST_DIR)/talc_fcap_mbist.svf
+
+$(TEST_TRACE) &: build/flow/8_route.odb flow/test_trace.tcl flow/settings.tcl
+	@mkdir -p $(TEST_DIR)
+	$(call layout,flow/test_trace.tcl,$(TEST_DIR)/test_trace.log)
+	@grep -E '^chain [0-9]+:' $(TEST_DIR)/test_trace.log
+
+$(TEST_DIR)/talc_fcap.stil: $(TEST_TRACE) flow/stil.py rtl/talc_pkg.sv rtl/jtag_tap.sv
+	python3 flow/stil.py --trace $(TEST_DIR)/talc_fcap_scan_trace.tsv --ports $(TEST_DIR)/talc_fcap_ports.tsv \
+	  --package rtl/talc_pkg.sv --tap rtl/jtag_tap.sv --layout build/flow/8_route.odb --out $@
+
+$(TEST_DIR)/talc_fcap_mbist.svf $(TEST_DIR)/talc_fcap_mbist_map.tsv &: $(TEST_TRACE) flow/mbist_svf.py \
+  rtl/talc_pkg.sv rtl/talc_fcap.sv rtl/mbist_ctrl.sv rtl/jtag_tap.sv
+	python3 flow/mbist_svf.py --places $(TEST_DIR)/talc_fcap_macro_places.tsv --package rtl/talc_pkg.sv \
+	  --top rtl/talc_fcap.sv --controller rtl/mbist_ctrl.sv --tap rtl/jtag_tap.sv --layout build/flow/8_route.odb \
+	  --svf $(TEST_DIR)/talc_fcap_mbist.svf --map $(TEST_DIR)/talc_fcap_mbist_map.tsv

@@ -1,4 +1,4 @@
-// Runs March C- on the fourteen macros through the TAP and reads back done and the fail bits.
+// Plays the block's BIST SVF on the netlist and maps each fail bit to its macro.
 `timescale 1ns/1ps
 
 module mbist_tb;
@@ -6,8 +6,6 @@ module mbist_tb;
   localparam int MACROS = 14;
   localparam realtime CLK_PERIOD = 0.943;
   localparam realtime TCK_PERIOD = 20.0;
-  localparam int STATUS_BITS = 15;
-  localparam int POLL_LIMIT = 200;   // status reads, about 80 us, against a March of about 3 us
 
   // CLOCKS
   logic clk = 1'b0;
@@ -78,89 +76,143 @@ module mbist_tb;
 
   talc_fcap dut (.*);
 
-  // TAP
-  // TMS and TDI change on the falling edge of tck, where TDO is read.
-  task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
-    @(negedge tck);
-    tdo_value = tdo;
-    tms = tms_value;
-    tdi = tdi_value;
-  endtask
+  // SVF PLAYER
+  // TMS and TDI change on the falling edge of tck, where TDO shows the bit
+  // that the next rising edge shifts out.
+  localparam int NO_LABEL = -2;
+  localparam int DONE_LABEL = -1;
 
-  task automatic load_instruction(input logic [3:0] code);
-    logic ignored;
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      tap_step(bit_index == 3, code[bit_index], ignored);
-    end
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-  endtask
-
-  // From Run-Test/Idle through Capture-DR, the shift and Update-DR, back to
-  // Run-Test/Idle.
-  task automatic read_status(output logic [STATUS_BITS-1:0] status);
-    logic ignored;
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-    for (int bit_index = 0; bit_index < STATUS_BITS; bit_index++) begin
-      tap_step(bit_index == STATUS_BITS - 1, 1'b0, status[bit_index]);
-    end
-    tap_step(1'b1, 1'b0, ignored);
-    tap_step(1'b0, 1'b0, ignored);
-  endtask
-
-  // SEQUENCE
   logic [MACROS-1:0] expected_fail;
-  logic [STATUS_BITS-1:0] status;
-  int polls;
+  string macro_name [MACROS];
+  logic macro_seen [MACROS];
+  logic macro_read [MACROS];
+  logic done_seen = 1'b0;
+  logic done_read = 1'b0;
+  int tap_compared = 0;
+  int tap_misses = 0;
+  int cycles = 0;
   int passed = 0;
   int failed = 0;
 
   initial begin
-    expected_fail = '0;
-    void'($value$plusargs("expect_fail=%h", expected_fail));
+    string path;
+    string kind;
+    string text;
+    string stuck;
+    int file;
+    int tms_value;
+    int tdi_value;
+    int label;
+    int macro;
+    int level;
 
-    // Each reset falls from unknown at power-up.
+    expected_fail = '0;
+    if (!$value$plusargs("stuck=%s", stuck)) begin
+      stuck = "";
+    end
+    if (!$value$plusargs("cycles=%s", path)) begin
+      $fatal(1, "no cycle file given (+cycles=FILE)");
+    end
+    file = $fopen(path, "r");
+    if (file == 0) begin
+      $fatal(1, "cannot read %s", path);
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      macro_name[m] = "";
+      macro_read[m] = 1'b0;
+    end
+
+    // The SVF starts with clk running and rst_n released, each reset
+    // falling from unknown at power-up.
     rst_n = 1'b0;
     lite_rst_n = 1'b0;
-    trst_n = 1'b0;
+    trst_n = 1'b1;
     repeat (16) @(posedge clk);
     rst_n = 1'b1;
     lite_rst_n = 1'b1;
-    repeat (2) @(posedge tck);
-    trst_n = 1'b1;
+    repeat (4) @(posedge clk);
 
-    load_instruction(talc_pkg::IR_MBIST_RUN);
-    load_instruction(talc_pkg::IR_MBIST_STATUS);
-    polls = 0;
-    do begin
-      read_status(status);
-      polls++;
-    end while (status[0] !== 1'b1 && polls < POLL_LIMIT);
+    kind = "";
+    while (kind != "end") begin
+      if ($fscanf(file, "%s", kind) != 1) begin
+        $fatal(1, "%s ends without its end line", path);
+      end
+      case (kind)
+        "m": begin
+          void'($fscanf(file, "%d %s", macro, text));
+          macro_name[macro] = text;
+          expected_fail[macro] = text == stuck;
+        end
+        "t": begin
+          void'($fscanf(file, "%d", level));
+          @(negedge tck);
+          trst_n = level[0];
+        end
+        "c": begin
+          void'($fscanf(file, "%d %d %s %d", tms_value, tdi_value, text, label));
+          @(negedge tck);
+          cycles++;
+          if (text != "x") begin
+            if (label == NO_LABEL) begin
+              tap_compared++;
+              if (tdo !== (text == "1")) begin
+                tap_misses++;
+                $display("note: tdo %b in tck cycle %0d, the SVF expects %s", tdo, cycles, text);
+              end
+            end else if (label == DONE_LABEL) begin
+              done_read = 1'b1;
+              done_seen = tdo;
+              if (tdo !== (text == "1")) begin
+                $display("note: done %b, the SVF expects %s", tdo, text);
+              end
+            end else begin
+              macro_read[label] = 1'b1;
+              macro_seen[label] = tdo;
+              if (text != "0") begin
+                $fatal(1, "the SVF expects fail bit %0d at %s", label, text);
+              end
+            end
+          end
+          tms = tms_value[0];
+          tdi = tdi_value[0];
+        end
+        "end": ;
+        default: $fatal(1, "unknown line '%s' in %s", kind, path);
+      endcase
+    end
+    $fclose(file);
+    repeat (2) @(negedge tck);
 
     // RESULTS
-    if (status[0] === 1'b1) begin
-      $display("PASS done: after %0d status reads, %.1f us", polls, $realtime / 1000.0);
-      passed++;
-    end else begin
-      $display("FAIL done: not set after %0d status reads, status %b", polls, status);
+    if (stuck != "" && expected_fail == '0) begin
+      $display("FAIL stuck macro %s: not in the SVF's fail map", stuck);
       failed++;
     end
-    for (int macro = 0; macro < MACROS; macro++) begin
-      logic seen;
-      seen = status[macro + 1];
-      if (seen !== expected_fail[macro]) begin
-        $display("FAIL macro %0d: fail bit %b, expected %b", macro, seen, expected_fail[macro]);
+    // An injected fault must turn its own fail bit against the SVF, and
+    // every other bit must read as the SVF expects.
+    if (tap_compared == 0 || tap_misses != 0) begin
+      $display("FAIL TAP: %0d of %0d instruction capture and IDCODE bits wrong", tap_misses, tap_compared);
+      failed++;
+    end else begin
+      $display("PASS TAP: %0d instruction capture and IDCODE bits", tap_compared);
+      passed++;
+    end
+    if (done_read && done_seen === 1'b1) begin
+      $display("PASS done: set after the SVF's wait, %0d tck cycles, %.1f us", cycles, $realtime / 1000.0);
+      passed++;
+    end else begin
+      $display("FAIL done: %s", done_read ? "not set after the SVF's wait" : "never read");
+      failed++;
+    end
+    for (int m = 0; m < MACROS; m++) begin
+      if (!macro_read[m]) begin
+        $display("FAIL macro %0d: no fail bit read", m);
+        failed++;
+      end else if (macro_seen[m] !== expected_fail[m]) begin
+        $display("FAIL macro %0d %s: fail bit %b, expected %b", m, macro_name[m], macro_seen[m], expected_fail[m]);
         failed++;
       end else begin
-        $display("PASS macro %0d: %s", macro, seen ? "fails as injected" : "passes");
+        $display("PASS macro %0d %s: %s", m, macro_name[m], macro_seen[m] ? "fails as injected" : "passes");
         passed++;
       end
     end

@@ -1,40 +1,18 @@
-// Shifts a known stream through all sixteen scan chains of the netlist at once.
+// Plays the chain flush of the block's STIL description on the netlist and checks every scan cell.
 `timescale 1ns/1ps
 
 module scan_shift_tb;
 
   localparam int CHAINS = 16;
-  localparam int STREAM = 512;       // bits shifted in behind each chain's fill
-  localparam int WALK_START = 384;   // the walking one starts here in chain 0
-  localparam realtime SHIFT_PERIOD = 10.0;
-  localparam realtime TCK_PERIOD = 20.0;
-
-  // CLOCKS
-  // The tester drives clk and clk_lite alike in shift, rising together.
-  logic clk = 1'b0;
-  logic clk_lite = 1'b0;
-  logic tck = 1'b0;
-
-  always begin
-    #(SHIFT_PERIOD / 2);
-    clk = ~clk;
-    clk_lite = clk;
-  end
-
-  initial begin
-    #(3.3);
-    forever begin
-      tck = 1'b1;
-      #(TCK_PERIOD / 2);
-      tck = 1'b0;
-      #(TCK_PERIOD / 2);
-    end
-  end
+  localparam int MAX_INT = 32'h7FFF_FFFF;
 
   // PORTS
-  logic          rst_n;
-  logic          lite_rst_n;
-  logic          trst_n;
+  logic          clk = 1'b0;
+  logic          clk_lite = 1'b0;
+  logic          rst_n = 1'b0;
+  logic          lite_rst_n = 1'b0;
+  logic          tck = 1'b0;
+  logic          trst_n = 1'b0;
   logic          tms = 1'b1;
   logic          tdi = 1'b0;
   wire           tdo;
@@ -44,12 +22,12 @@ module scan_shift_tb;
   logic [383:0]  hdr_in_tuser = '0;
   logic          hdr_in_tlast = 1'b0;
   wire           hdr_out_tvalid;
-  logic          hdr_out_tready = 1'b1;
+  logic          hdr_out_tready = 1'b0;
   wire  [511:0]  hdr_out_tdata;
   wire  [71:0]   hdr_out_tuser;
   wire           hdr_out_tlast;
   wire           miss_req_valid;
-  logic          miss_req_ready = 1'b1;
+  logic          miss_req_ready = 1'b0;
   wire  [383:0]  miss_req_data;
   logic          fill_valid = 1'b0;
   wire           fill_ready;
@@ -62,13 +40,13 @@ module scan_shift_tb;
   logic [31:0]   s_axil_wdata = '0;
   logic [3:0]    s_axil_wstrb = '0;
   wire           s_axil_bvalid;
-  logic          s_axil_bready = 1'b1;
+  logic          s_axil_bready = 1'b0;
   wire  [1:0]    s_axil_bresp;
   logic          s_axil_arvalid = 1'b0;
   wire           s_axil_arready;
   logic [15:0]   s_axil_araddr = '0;
   wire           s_axil_rvalid;
-  logic          s_axil_rready = 1'b1;
+  logic          s_axil_rready = 1'b0;
   wire  [31:0]   s_axil_rdata;
   wire  [1:0]    s_axil_rresp;
   logic          scan_en = 1'b0;
@@ -77,51 +55,73 @@ module scan_shift_tb;
 
   talc_fcap dut (.*);
 
-  // TAP
-  // TMS and TDI change on the falling edge of tck.
-  task automatic tap_step(input logic tms_value, input logic tdi_value);
-    @(negedge tck);
-    tms = tms_value;
-    tdi = tdi_value;
+  // The cells of each chain in STIL order, as the netlist shows them at QN
+  scan_cells cells ();
+
+  // PORT CODES
+  task automatic drive(input int code, input logic level);
+    case (code)
+      0: clk = level;
+      1: clk_lite = level;
+      2: rst_n = level;
+      3: lite_rst_n = level;
+      4: tck = level;
+      5: trst_n = level;
+      6: tms = level;
+      7: tdi = level;
+      9: scan_en = level;
+      default: begin
+        if (code >= 16 && code < 16 + CHAINS) begin
+          scan_in[code - 16] = level;
+        end else begin
+          $fatal(1, "no input with code %0d", code);
+        end
+      end
+    endcase
   endtask
 
-  task automatic load_instruction(input logic [3:0] code);
-    tap_step(1'b0, 1'b0);
-    tap_step(1'b1, 1'b0);
-    tap_step(1'b1, 1'b0);
-    tap_step(1'b0, 1'b0);
-    tap_step(1'b0, 1'b0);
-    for (int bit_index = 0; bit_index < 4; bit_index++) begin
-      tap_step(bit_index == 3, code[bit_index]);
+  function automatic logic observed(int code);
+    if (code == 8) begin
+      return tdo;
     end
-    tap_step(1'b1, 1'b0);
-    tap_step(1'b0, 1'b0);
-    tap_step(1'b0, 1'b0);
-  endtask
-
-  // STREAM
-  // A repeating 0011 shows every stage's inversion and both transitions.
-  // The single one behind it comes three bits later in each chain than in
-  // the one before, so a chain on the wrong port shows.
-  function automatic logic stream_bit(int chain, int index);
-    if (index < WALK_START) begin
-      return index[1];
+    if (code >= 32 && code < 32 + CHAINS) begin
+      return scan_out[code - 32];
     end
-    return index == WALK_START + 3 * chain;
+    $fatal(1, "no output with code %0d", code);
   endfunction
 
-  // CHAIN LIST
+  // PLAYER
   int length [CHAINS];
-  int lockups [CHAINS];
+  int strobed [CHAINS];
+  int strobe_misses [CHAINS];
+  int first_strobe_miss [CHAINS];
+  int cell_checks [CHAINS];
+  int cell_misses [CHAINS];
+  int first_cell_miss [CHAINS];
+  int tdo_strobes = 0;
+  int tdo_misses = 0;
+  int vectors = 0;
+  int passed = 0;
+  int failed = 0;
 
   initial begin
     string path;
+    string kind;
+    string expected_cells;
     int file;
+    int period;
+    int at;
+    int code;
     int chain;
-    int flops;
-    int latches;
-    if (!$value$plusargs("chains=%s", path)) begin
-      $fatal(1, "no chain lengths given (+chains=FILE)");
+    int count;
+    int level;
+    int longest;
+    int shortest;
+    realtime start;
+    realtime next_start;
+
+    if (!$value$plusargs("vectors=%s", path)) begin
+      $fatal(1, "no vector file given (+vectors=FILE)");
     end
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -129,93 +129,107 @@ module scan_shift_tb;
     end
     for (int k = 0; k < CHAINS; k++) begin
       length[k] = 0;
+      strobed[k] = 0;
+      strobe_misses[k] = 0;
+      first_strobe_miss[k] = -1;
+      cell_checks[k] = 0;
+      cell_misses[k] = 0;
+      first_cell_miss[k] = -1;
     end
-    while ($fscanf(file, "%d %d %d", chain, flops, latches) == 3) begin
-      if (chain >= 0 && chain < CHAINS) begin
-        length[chain] = flops;
-        lockups[chain] = latches;
+
+    next_start = 10.0;
+    kind = "";
+    while (kind != "end") begin
+      if ($fscanf(file, "%s", kind) != 1) begin
+        $fatal(1, "%s ends without its end line", path);
       end
-    end
-    $fclose(file);
-  end
-
-  // SHIFT
-  int compared [CHAINS];
-  int mismatches [CHAINS];
-  int first_miss [CHAINS];
-  int passed = 0;
-  int failed = 0;
-
-  initial begin
-    int longest;
-    int shortest;
-    logic expected;
-
-    // Each reset falls from unknown at power-up.
-    rst_n = 1'b0;
-    lite_rst_n = 1'b0;
-    trst_n = 1'b0;
-    repeat (4) @(posedge clk);
-    rst_n = 1'b1;
-    lite_rst_n = 1'b1;
-    repeat (2) @(posedge tck);
-    trst_n = 1'b1;
-
-    // SCAN_MODE stays selected while the TAP idles.
-    load_instruction(talc_pkg::IR_SCAN_MODE);
-    repeat (4) @(posedge clk);
-
-    longest = 0;
-    shortest = 1 << 30;
-    for (int k = 0; k < CHAINS; k++) begin
-      longest = length[k] > longest ? length[k] : longest;
-      shortest = length[k] < shortest ? length[k] : shortest;
-      compared[k] = 0;
-      mismatches[k] = 0;
-      first_miss[k] = -1;
-    end
-
-    // Bit i enters before edge i + 1 and, through L inverting stages, shows
-    // at scan_out after edge i + L.
-    @(negedge clk);
-    scan_en = 1'b1;
-    for (int edges = 0; edges <= longest + STREAM; edges++) begin
-      for (int k = 0; k < CHAINS; k++) begin
-        int index;
-        index = edges - length[k];
-        if (length[k] > 0 && index >= 0 && index < STREAM) begin
-          expected = stream_bit(k, index) ^ length[k][0];
-          compared[k]++;
-          if (scan_out[k] !== expected) begin
-            mismatches[k]++;
-            if (first_miss[k] < 0) begin
-              first_miss[k] = index;
+      case (kind)
+        "k": begin
+          void'($fscanf(file, "%d %d", chain, count));
+          length[chain] = count;
+        end
+        "v": begin
+          void'($fscanf(file, "%d", period));
+          #(next_start - $realtime);
+          start = next_start;
+          next_start = start + period / 1000.0;
+          vectors++;
+        end
+        "d": begin
+          void'($fscanf(file, "%d %d %d", at, code, level));
+          #(start + at / 1000.0 - $realtime);
+          drive(code, level[0]);
+        end
+        "e": begin
+          void'($fscanf(file, "%d %d %d", at, code, level));
+          #(start + at / 1000.0 - $realtime);
+          if (code == 8) begin
+            tdo_strobes++;
+            if (observed(code) !== level[0]) begin
+              tdo_misses++;
+              $display("note: tdo %b in vector %0d, expected %0d", observed(code), vectors, level);
+            end
+          end else begin
+            chain = code - 32;
+            strobed[chain]++;
+            if (observed(code) !== level[0]) begin
+              strobe_misses[chain]++;
+              if (first_strobe_miss[chain] < 0) begin
+                first_strobe_miss[chain] = vectors;
+              end
             end
           end
         end
-        scan_in[k] = edges < STREAM ? stream_bit(k, edges) : 1'b0;
-      end
-      @(negedge clk);
+        "c": begin
+          void'($fscanf(file, "%d %d %s", chain, count, expected_cells));
+          // Cells are read once the vector is over and every tree has clocked
+          #(next_start - $realtime);
+          for (int position = 0; position < count; position++) begin
+            if (expected_cells[position] == "x") continue;
+            cell_checks[chain]++;
+            if (cells.qn[chain][position] !== (expected_cells[position] == "1")) begin
+              cell_misses[chain]++;
+              if (first_cell_miss[chain] < 0) begin
+                first_cell_miss[chain] = position;
+              end
+            end
+          end
+        end
+        "end": ;
+        default: $fatal(1, "unknown line '%s' in %s", kind, path);
+      endcase
     end
-    scan_en = 1'b0;
+    $fclose(file);
+    #(next_start - $realtime);
 
     // RESULTS
+    if (tdo_strobes == 0 || tdo_misses != 0) begin
+      $display("FAIL test setup: %0d of %0d tdo strobes wrong", tdo_misses, tdo_strobes);
+      failed++;
+    end else begin
+      $display("PASS test setup: SCAN_MODE loaded, %0d tdo strobes", tdo_strobes);
+      passed++;
+    end
+    longest = 0;
+    shortest = MAX_INT;
     for (int k = 0; k < CHAINS; k++) begin
+      longest = length[k] > longest ? length[k] : longest;
+      shortest = length[k] < shortest ? length[k] : shortest;
       if (length[k] == 0) begin
-        $display("FAIL chain %0d: not in the chain list", k);
+        $display("FAIL chain %0d: not in the STIL description", k);
         failed++;
-      end else if (mismatches[k] != 0 || compared[k] != STREAM) begin
-        $display("FAIL chain %0d: %0d flops, %0d of %0d bits wrong, the first at stream bit %0d",
-                 k, length[k], mismatches[k], compared[k], first_miss[k]);
+      end else if (strobe_misses[k] != 0 || cell_misses[k] != 0 || strobed[k] == 0 || cell_checks[k] == 0) begin
+        $display("FAIL chain %0d: %0d cells, %0d of %0d scan_out strobes wrong (first in vector %0d), %0d of %0d cell values wrong (first at cell %0d)",
+                 k, length[k], strobe_misses[k], strobed[k], first_strobe_miss[k],
+                 cell_misses[k], cell_checks[k], first_cell_miss[k]);
         failed++;
       end else begin
-        $display("PASS chain %0d: %0d flops, %0d lockup latches, %0d bits through",
-                 k, length[k], lockups[k], compared[k]);
+        $display("PASS chain %0d: %0d cells, %0d scan_out strobes, %0d cell values", k, length[k], strobed[k], cell_checks[k]);
         passed++;
       end
     end
     if (shortest > 0) begin
-      $display("chain lengths: %0d to %0d flops, longest %.2f%% above shortest",
+      $display("chain lengths: %0d to %0d cells, longest %.2f%% above shortest",
                shortest, longest, 100.0 * (longest - shortest) / shortest);
     end
     $display("%0d passed, %0d failed", passed, failed);
