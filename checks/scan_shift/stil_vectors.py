@@ -273,8 +273,23 @@ class Player:
             raise StilError("scan data of unequal lengths in one shift")
         for _ in range(remaining.pop()):
             self.run(body, parameters, used)
-            for signal, chain in self.chain_of_input.items():
-                self.applied[chain].append(self.state[signal])
+            for signal, key in self.chain_of_input.items():
+                self.check_strobe(key)
+                self.applied[key].append(self.state[signal])
+
+    # The pattern's strobe at scan_out must be what the chain's length and
+    # inversion give: the bit applied L shifts before, inverted or not.
+    def check_strobe(self, key):
+        chain = self.stil.chains[key]
+        applied = self.applied[key]
+        strobe = self.state.get(chain["out"], "X")
+        source = len(applied) - chain["length"]
+        known = source >= 0 and applied[source] in "01"
+        if strobe == "X":
+            return
+        if not known or "LH"[int(applied[source]) ^ chain["inversion"]] != strobe:
+            raise StilError(f"{key}: the pattern strobes {strobe} at shift {len(applied)}, "
+                            f"which ScanLength {chain['length']} and ScanInversion {chain['inversion']} do not give")
 
     def call(self, procedure, assignments):
         parameters = {}
