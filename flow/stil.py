@@ -41,8 +41,10 @@ def port_key(name):
     return (name, -1)
 
 
-def quoted(names):
-    return " + ".join(f'"{name}"' for name in names)
+def quoted(names, per_line=6):
+    parts = [" + ".join(f'"{name}"' for name in names[start:start + per_line])
+             for start in range(0, len(names), per_line)]
+    return " +\n    ".join(parts)
 
 
 def wrapped(data, indent):
@@ -151,10 +153,10 @@ def main():
     # SIGNALS
     emit("Signals {")
     for name in inputs:
-        attribute = ""
         if name in scan_ins:
-            attribute = f" {{ ScanIn; }}"
-        emit(f'  "{name}" In;' if not attribute else f'  "{name}" In{attribute}')
+            emit(f'  "{name}" In {{ ScanIn; }}')
+        else:
+            emit(f'  "{name}" In;')
     for name in outputs:
         if name in scan_outs:
             emit(f'  "{name}" Out {{ ScanOut; }}')

@@ -183,8 +183,10 @@ class Player:
         self.stil = stil
         self.out = out
         self.table = None
+        self.played_table = None
         self.state = {}
         self.driven = {}
+        self.changed = set()
         self.vectors = 0
         self.strobes = defaultdict(int)
         self.applied = {chain: [] for chain in stil.chains}
@@ -207,6 +209,8 @@ class Player:
                         raise StilError(f"data for {signal} ran out")
                     char = parameters[signal][position]
                     used[signal] += 1
+                if signal not in CODES and self.state.get(signal) != char:
+                    self.changed.add(signal)
                 self.state[signal] = char
 
     def vector(self):
@@ -214,13 +218,22 @@ class Player:
             raise StilError("vector before any waveform table")
         period, waves = self.stil.tables[self.table]
         events = []
-        for signal, char in self.state.items():
+        # Signals that the testbench holds are looked at again only when
+        # their character or the table changes.
+        if self.table != self.played_table:
+            signals = list(self.state)
+        else:
+            signals = [signal for signal in self.state if signal in CODES] + list(self.changed)
+        self.played_table = self.table
+        self.changed = set()
+        for signal in signals:
+            char = self.state[signal]
             if signal not in waves or char not in waves[signal]:
                 raise StilError(f"table {self.table} has no waveform {char} for {signal}")
             for at, action in waves[signal][char]:
                 events.append((at, action, signal))
         self.out.write(f"v {period}\n")
-        for at, action, signal in sorted(events, key=lambda event: (event[0], event[1] in "DU")):
+        for at, action, signal in sorted(events, key=lambda event: (event[0], event[1] in "DU", CODES.get(event[2], -1), event[2])):
             code = CODES.get(signal)
             if action in "DU":
                 level = "01"[action == "U"]
