@@ -7,6 +7,9 @@ if {[info exists ::env(TEST_LAYOUT)]} {
 read_db $layout
 set block [ord::get_db_block]
 set handoff_dir build/handoff
+if {[info exists ::env(TEST_TRACE_DIR)]} {
+  set handoff_dir $::env(TEST_TRACE_DIR)
+}
 file mkdir $handoff_dir
 
 proc um {dbu} {
@@ -115,10 +118,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   set polarity 0
   set position 0
   set flops 0
+  set ended 0
   while {1} {
     set sinks [scan_sinks $net $chain]
     if {[llength $sinks] != 1} {
-      set names [lmap sink $sinks { string cat [[[lindex $sink 0] getInst] getName] / [[[lindex $sink 0] getMTerm] getName] }]
+      set names [lmap sink $sinks { string cat [string map {\\ ""} [[[lindex $sink 0] getInst] getName]] / [[[lindex $sink 0] getMTerm] getName] }]
       puts "chain $chain: after stage $position, [llength $sinks] scan inputs: [join $names {, }]"
       incr faults
       break
@@ -151,6 +155,7 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       }
       set polarity [expr {($polarity + $tail_flips) % 2}]
       puts $trace "$chain\t$position\tscan_out\[$chain\]\tport\t-\t$polarity\t-"
+      set ended 1
       break
     }
     set clock [clock_root [[$inst findITerm CLK] getNet]]
@@ -170,7 +175,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
       break
     }
   }
-  puts "chain $chain: $flops flops, polarity $polarity at scan_out"
+  if {$ended} {
+    puts "chain $chain: $flops flops, polarity $polarity at scan_out"
+  } else {
+    puts "chain $chain: trace stopped after $flops flops"
+  }
 }
 close $trace
 
