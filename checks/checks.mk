@@ -89,21 +89,11 @@ xreset:
 
 # MEMORY BIST
 # The SVF, played on the netlist. A clean run expects every macro to pass.
-# Two more runs each give one macro a stuck bit, a key-store macro and a
-# header-buffer macro, and expect that macro's fail bit alone, at the place
-# that the SVF's fail map gives it.
+# Then each macro of the SVF's fail map in turn gets a stuck bit, and its
+# run expects that macro's fail bit alone, where the map places it.
 MBIST_DIR := $(GL_DIR)/mbist_gate
 MBIST_SOURCES = checks/mbist_gate/mbist_tb.sv $(GL_MACROS) $(GL_CELLS) +cycles=$(MBIST_DIR)/cycles.txt
-KEY_STORE_STUCK := u_ks_w1_m1.u_ram
-HEADER_BUFFER_STUCK := u_hb_m2.u_ram
-
-# $(call mbist_stuck,RUN,MASTER,INSTANCE)
-define mbist_stuck
-	sed 's/^ $(2) \(\\$(subst .,\.,$(3)) \)/ $(2)_stuck \1/' $(MBIST_DIR)/talc_fcap.v > $(MBIST_DIR)/$(1).v
-	@grep -q '^ $(2)_stuck ' $(MBIST_DIR)/$(1).v || { echo "FAIL no macro $(3) in $(NETLIST)"; exit 1; }
-	$(call gl_run,mbist_tb,$(MBIST_DIR)/$(1).log,$(MBIST_DIR)/$(1).v $(MBIST_SOURCES) \
-	  checks/mbist_gate/$(2)_stuck.sv +stuck=$(3))
-endef
+MBIST_STUCK = checks/mbist_gate/fakeram_256x128_stuck.sv checks/mbist_gate/fakeram7_64x256_stuck.sv
 
 mbist-gate:
 	@rm -rf $(MBIST_DIR) && mkdir -p $(MBIST_DIR)
@@ -111,9 +101,14 @@ mbist-gate:
 	python3 checks/mbist_gate/svf_cycles.py $(SVF) --cycles $(MBIST_DIR)/cycles.txt
 	$(call gl_netlist,$(MBIST_DIR)/talc_fcap.v)
 	$(call gl_run,mbist_tb,$(MBIST_DIR)/clean.log,$(MBIST_DIR)/talc_fcap.v $(MBIST_SOURCES))
-	$(call mbist_stuck,key_store,fakeram_256x128,$(KEY_STORE_STUCK))
-	$(call mbist_stuck,header_buffer,fakeram7_64x256,$(HEADER_BUFFER_STUCK))
-	$(call gl_total,$(MBIST_DIR)/clean.log $(MBIST_DIR)/key_store.log $(MBIST_DIR)/header_buffer.log)
+	@for macro in $$(awk '$$1 == "m" { print $$3 }' $(MBIST_DIR)/cycles.txt); do \
+	  log=$(MBIST_DIR)/stuck_$$macro.log; \
+	  echo "simulate mbist_tb with $$macro stuck into $$log"; \
+	  python3 checks/mbist_gate/inject_stuck.py $(MBIST_DIR)/talc_fcap.v $$macro $(MBIST_DIR)/stuck.v > $$log 2>&1 && \
+	  tools/simulate.sh mbist_tb $$log $(MBIST_DIR)/stuck.v $(MBIST_SOURCES) $(MBIST_STUCK) +stuck=$$macro; \
+	  echo $$? > $$log.status; \
+	done
+	$(call gl_total,$(MBIST_DIR)/clean.log $(MBIST_DIR)/stuck_*.log)
 
 # TEST DESCRIPTIONS
 # The STIL and SVF for the test team, written from the routed database. The
