@@ -125,7 +125,8 @@ svf: $(TEST_DIR)/talc_fcap_mbist.svf
 
 $(TEST_TRACE) &: build/flow/8_route.odb flow/test_trace.tcl flow/settings.tcl
 	@mkdir -p $(TEST_DIR)
-	$(call layout,flow/test_trace.tcl,$(TEST_DIR)/test_trace.log)
+	$(call layout_check,flow/test_trace.tcl,$(TEST_DIR)/test_trace.log) > /dev/null 2>&1 || \
+	  { grep -E '^chain [0-9]+:|Error' $(TEST_DIR)/test_trace.log; exit 1; }
 	@grep -E '^chain [0-9]+:' $(TEST_DIR)/test_trace.log
 
 $(TEST_DIR)/talc_fcap.stil: $(TEST_TRACE) flow/stil.py rtl/talc_pkg.sv rtl/jtag_tap.sv
