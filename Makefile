@@ -191,7 +191,7 @@ signoff: gds views synth handoff
 
 # Each own check logs into build/own, and the summary gives the last result
 # line of each. A check without one has failed.
-own-checks: $(ROUTED).odb
+own-checks: $(ROUTED).odb stil svf
 	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR)
 	@failed=0; \
 	for check in $(OWN_CHECKS); do \
