@@ -8,12 +8,16 @@ module xreset_tb;
   localparam int RESET_CYCLES = 16;
   localparam int RUN_CYCLES = 400;
   localparam int SETTLE_CYCLES = 4;  // two synchronizer edges and the output flops
+  localparam int TCK_STOPPED_CYCLES = 64;
 
   // CLOCKS
-  // clk_lite rises on every second rising edge of clk, and tck runs apart.
+  // clk_lite rises on every second rising edge of clk. tck stays low until
+  // tck_start, as at a power-up with the TAP clock stopped, and then runs
+  // apart.
   logic clk = 1'b0;
   logic clk_lite = 1'b0;
   logic tck = 1'b0;
+  bit tck_start = 1'b0;
 
   always begin
     #(CLK_PERIOD / 2);
@@ -24,6 +28,7 @@ module xreset_tb;
   end
 
   initial begin
+    wait (tck_start);
     #(3.3);
     forever begin
       tck = 1'b1;
@@ -109,9 +114,9 @@ module xreset_tb;
   endfunction
 
   // Each output is watched on the falling edge of its clock from the time
-  // that its domain has left reset; tdo from the first tck edge after
-  // trst_n is asserted, since its flop clears synchronously in
-  // Test-Logic-Reset.
+  // that its domain has left reset. tdo is watched from the assertion of
+  // trst_n, before any tck edge, on the falling edges of clk while tck is
+  // stopped and of tck once it runs.
   bit main_out;
   bit lite_out;
   bit tap_out;
@@ -146,6 +151,9 @@ module xreset_tb;
   always @(negedge clk) begin
     sample(0, FIRST_LITE - 1);
     sample(SCAN_OUT, SCAN_OUT);
+    if (!tck_start) begin
+      sample(TDO, TDO);
+    end
   end
 
   always @(negedge clk_lite) begin
@@ -171,10 +179,16 @@ module xreset_tb;
     rst_n = 1'b0;
     lite_rst_n = 1'b0;
     trst_n = 1'b0;
-    #(1.0);
-    $display("note tdo before the first tck edge: %b", tdo);
-    @(posedge tck);
     tap_out = 1'b1;
+
+    // tck stays stopped for a while after trst_n falls, so tdo is seen
+    // without any tck edge.
+    fork
+      begin
+        repeat (TCK_STOPPED_CYCLES) @(posedge clk);
+        tck_start = 1'b1;
+      end
+    join_none
 
     // The integration notes' power-up order: trst_n held, the other two
     // released once the clocks run, in either order.
