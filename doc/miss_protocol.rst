@@ -137,6 +137,15 @@ one sets the cancel flag of every fill held in the boundary registers and of
 the fill taken in that cycle, and one in W gates the write, as a flush or an
 epoch change does in the RTL.
 
+The flag starts where the RTL's does. In ``miss_tracker`` each fill boundary
+register loads its flag with the withdrawal of the handshake cycle H, ORs in
+the withdrawal of every later cycle, and ``flow_lookup`` reads it in X+1 and
+gates the write directly on a withdrawal in X+1 or W. The model sets the flag
+of a fill taken in H from that cycle's step, adds every later step, and
+takes the flag as it stands at the start of W together with a step in W,
+which covers the same cycles H to W. The design run therefore has
+``CANCEL_FROM_HANDSHAKE`` at 1, and the value 0 is the hazard of rule 8 below.
+
 Both models check:
 
 * ownership: no key is held by two live entries, and in the pipeline model no
@@ -160,8 +169,9 @@ key's fill or line shows up as a wrong pointer.
 Results
 -------
 
-The runs below were made with ``make model`` and ``make model-hazards`` on
-the models of commit 07e62b1. State counts are exact, times are wall clock
+The runs below were made with ``make model`` and ``make model-hazards`` in
+run r16, on the models as they stand since commit 07e62b1. State counts are
+exact and equal those of the first run on these models, times are wall clock
 on four threads of a shared machine.
 
 .. list-table::
@@ -177,13 +187,13 @@ on four threads of a shared machine.
      - 2 entries, 2 keys, 4 lookups, 2 resets
      - 489,222
      - 2,179,180
-     - 6 s
+     - 5 s
      - no error
    * - ``miss_pipeline``
      - 3 entries, 3 keys, 4 lookups, one set, 2 fill registers
      - 332,587
      - 2,623,171
-     - 64 s
+     - 67 s
      - no error
 
 We run the pipeline model with 3 entries, because a lookup in flight always
