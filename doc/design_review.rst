@@ -212,8 +212,13 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - The epoch and the lease live in the main domain and are reset by
        ``rst_n`` only. A wrap of the epoch clears the valid bits and the
        lease.
-     - epoch run (flows renewed before the wrap, cleared by it); resets
-       run (AXI4-Lite reset during traffic)
+     - resets run, expired flows across AXI4-Lite resets: four flows
+       cached, expired by the lease and moved to another record keep
+       missing through four ``lite_rst_n`` pulses in mid-traffic, with
+       ``LEASE`` and ``CNT_EXPIRED`` accessed in the first ``clk_lite``
+       cycle after the release and ``EPOCH`` in the first cycle after the
+       domain leaves reset (run r16); epoch run (flows renewed before the
+       wrap, cleared by it)
    * - 19
      - The chip's divider delivers ``clk_lite`` 20 ps after ``clk`` at the
        ports. A path between the two clocks closed with 8 ps of hold

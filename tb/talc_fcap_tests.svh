@@ -295,6 +295,200 @@
     enable_ports();
   endtask
 
+  // Expired flows across an AXI4-Lite reset
+  // The flows are cached at one epoch, expired by the lease and then moved
+  // to another record, and their fills no longer install. Each of their
+  // packets must therefore miss and leave with the new record, so a hit on
+  // the expired line shows the old record's marker.
+  localparam int LITE_RESET_EDGES = 40;
+
+  bit expired_traffic_stop = 1'b0;
+  int expired_sent_in_reset = 0;  // packets of expired flows queued while lite_rst_n was low
+
+  // A packet every few cycles, beside the background loop, which would
+  // otherwise always refill the input queue first.
+  task automatic expired_traffic(input int flows_list [$]);
+    while (!expired_traffic_stop) begin
+      repeat (stim.random_range(RNG_GAPS, 4, 12)) @(posedge clk);
+      if (!expired_traffic_stop && in_queue.size() < 16) begin
+        send_packet(flows_list[stim.random_range(RNG_TEST, 0, flows_list.size() - 1)], 0);
+        if (!lite_rst_n)
+          expired_sent_in_reset++;
+      end
+    end
+  endtask
+
+  // A fill counts as written 64 cycles after it was taken, so that a
+  // withdrawal after that cannot cancel it.
+  task automatic wait_cached(input int flows_list [$], input int limit);
+    int waited;
+    bit done;
+    waited = 0;
+    done = 1'b0;
+    while (!done && waited < limit) begin
+      @(posedge clk);
+      waited++;
+      done = 1'b1;
+      foreach (flows_list[i])
+        if (model.flows[flows_list[i]].state != FLOW_CACHED || model.flows[flows_list[i]].outstanding != 0
+            || cycle <= model.flows[flows_list[i]].last_fill + 64)
+          done = 1'b0;
+    end
+    if (!done)
+      fail($sformatf("flows not cached within %0d cycles", limit));
+  endtask
+
+  // The ready outputs stay low until the domain leaves reset, at the second
+  // rising edge of clk_lite after the release.
+  task automatic watch_lite_release(input bit offered_at_once);
+    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+      @(posedge clk_lite);
+      if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+        fail($sformatf("AXI4-Lite ready high at clk_lite edge %0d after lite_rst_n was released", edge_count));
+      if (edge_count == 1 && offered_at_once && !s_axil_arvalid && !s_axil_awvalid)
+        fail("no access offered in the first clk_lite cycle after lite_rst_n");
+    end
+  endtask
+
+  // Variants 0 to 2 offer their access in the first clk_lite cycle after
+  // the release, variant 3 in the first cycle after the domain leaves reset.
+  task automatic lite_reset_and_access(input int variant, inout int expired_count);
+    longint accepted_before;
+    int sent_before;
+    longint release_cycle;
+    logic [31:0] data;
+    logic [1:0] resp;
+    string access;
+
+    while (!axil_idle())
+      @(posedge clk_lite);
+    @(posedge clk_lite);
+    #(period_ns * 0.3);
+    lite_rst_n = 1'b0;
+    model.lite_reset();
+    accepted_before = packets_accepted;
+    sent_before = model.packets_out_total;
+    repeat (LITE_RESET_EDGES) @(posedge clk_lite);
+    if (packets_accepted == accepted_before || model.packets_out_total == sent_before)
+      fail($sformatf("traffic stopped during lite_rst_n: %0d packets taken, %0d sent",
+                     packets_accepted - accepted_before, model.packets_out_total - sent_before));
+    #(period_ns * 0.3);
+    lite_rst_n = 1'b1;
+    release_cycle = cycle;
+    fork
+      watch_lite_release(variant < 3);
+    join_none
+    if (variant == 3)
+      repeat (2) @(posedge clk_lite);
+
+    case (variant)
+      0: begin
+        access = "LEASE read";
+        axil_read(REG_LEASE, data, resp);
+        if (resp === RESP_OKAY && data !== 32'(model.lease))
+          fail($sformatf("LEASE reads %08h after lite_rst_n, expected %08h", data, model.lease));
+      end
+      1: begin
+        access = "LEASE write";
+        axil_write(REG_LEASE, 32'(model.lease), resp);
+      end
+      2: begin
+        access = "CNT_EXPIRED read";
+        axil_read(REG_CNT_EXPIRED, data, resp);
+        if (resp === RESP_OKAY && int'(data) <= expired_count)
+          fail($sformatf("CNT_EXPIRED reads %0d after lite_rst_n, no more than the %0d before", data,
+                         expired_count));
+        expired_count = int'(data);
+      end
+      default: begin
+        access = "EPOCH read";
+        axil_read(REG_EPOCH, data, resp);
+        if (resp === RESP_OKAY && data !== 32'(model.epoch))
+          fail($sformatf("EPOCH reads %08h after lite_rst_n, expected %08h", data, model.epoch));
+      end
+    endcase
+    if (resp !== RESP_OKAY)
+      fail($sformatf("%s in the first cycle after lite_rst_n answered %02b", access, resp));
+    $display("%s after lite_rst_n: %02b, response taken %0d clk cycles after the release", access, resp,
+             cycle - release_cycle);
+    if (variant == 1)
+      csr_read(REG_LEASE, data);
+  endtask
+
+  task automatic lease_across_lite_reset(input int flows_list [$]);
+    int expired_flows [$];
+    int expired_count;
+    int expired_before;
+    int expired_after;
+    int hits_before;
+    int hits_after;
+
+    load_marker('h50, 5);
+    for (int i = 0; i < 4; i++) begin
+      expired_flows.push_back(stim.new_flow(unused_set(), 'h20, 0));
+      send_packet(expired_flows[i], 0);
+    end
+    wait_cached(expired_flows, 3000);
+
+    // Expire and move
+    csr_write(REG_CTRL, 32'h4);
+    csr_write(REG_LEASE, 32'(model.epoch));
+    foreach (expired_flows[i]) begin
+      int f;
+      f = expired_flows[i];
+      if (model.flows[f].state != FLOW_STALE)
+        fail($sformatf("flow %0d is %s after the lease passed its age", f, model.flows[f].state.name()));
+      model.flows[f].install = 1'b0;
+      model.remap_flow(f, 'h50);
+      model.settle_flow(f);
+    end
+    read_counter(REG_CNT_EXPIRED, expired_count);
+
+    // AXI4-Lite resets beside the traffic
+    expired_traffic_stop = 1'b0;
+    fork
+      expired_traffic(expired_flows);
+    join_none
+    repeat (100) @(posedge clk);
+    for (int variant = 0; variant < 4; variant++) begin
+      lite_reset_and_access(variant, expired_count);
+      repeat (80) @(posedge clk);
+    end
+    expired_traffic_stop = 1'b1;
+    background_stop = 1'b1;
+    wait_idle(20000, "expired flows across AXI4-Lite resets");
+    $display("expired flows: %0d packets queued during lite_rst_n, CNT_EXPIRED %0d", expired_sent_in_reset,
+             expired_count);
+    if (expired_sent_in_reset == 0)
+      fail("no packet of an expired flow was queued during lite_rst_n");
+
+    // Still expired
+    // Fills without install left the expired lines as they were.
+    model.clear_request_counts();
+    foreach (expired_flows[i])
+      model.flows[expired_flows[i]].state = FLOW_STALE;
+    read_counter(REG_CNT_EXPIRED, expired_before);
+    read_counter(REG_CNT_HIT, hits_before);
+    foreach (expired_flows[i]) begin
+      send_packet(expired_flows[i], 0);
+      wait_idle(2000, "expired flow after AXI4-Lite resets");
+    end
+    foreach (expired_flows[i])
+      expect_requests(expired_flows[i], 1, "expired, after AXI4-Lite resets");
+    read_counter(REG_CNT_EXPIRED, expired_after);
+    read_counter(REG_CNT_HIT, hits_after);
+    if (expired_after - expired_before != expired_flows.size())
+      fail($sformatf("CNT_EXPIRED rose by %0d over %0d lookups of expired flows", expired_after - expired_before,
+                     expired_flows.size()));
+    if (hits_after != hits_before)
+      fail($sformatf("CNT_HIT rose by %0d over lookups of expired flows only", hits_after - hits_before));
+
+    background_stop = 1'b0;
+    fork
+      background_traffic(flows_list, 1000000, 2);
+    join_none
+  endtask
+
   task automatic test_resets();
     int flows_list [$];
     word_t word0;
@@ -421,6 +615,8 @@
         flows_list.push_back(stim.new_flow(-1, 'h40, 0));
       end
     end
+
+    lease_across_lite_reset(flows_list);
 
     // TAP reset in mid-shift
     for (int variant = 0; variant < 3; variant++) begin
