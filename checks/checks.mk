@@ -20,11 +20,11 @@ GL_MACROS := models/fakeram_256x128.sv models/fakeram7_64x256.sv
 # functions and pins, so the copy names them as RVT. Tap, fill and decap
 # cells hold no logic, and DECAPx2b and TAPCELL_WITH_FILLER have no model in
 # the kit, so the copy leaves all of them out.
-PHYSICAL_CELL := ^ (TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ +\(\);$$
+PHYSICAL_CELL := ^ +(TAPCELL|FILLER|DECAP)[A-Za-z0-9_]* [^ ]+ +\(\);$$
 
 define gl_netlist
 	@test -f "$(NETLIST)" || { echo "FAIL no netlist at '$(NETLIST)': run make place, or give NETLIST=FILE"; exit 1; }
-	sed -E -e '/$(PHYSICAL_CELL)/d' -e 's/^( [A-Za-z0-9_]+)_ASAP7_75t_S?L /\1_ASAP7_75t_R /' $(NETLIST) > $(1)
+	sed -E -e '/$(PHYSICAL_CELL)/d' -e 's/^( +[A-Za-z0-9_]+)_ASAP7_75t_S?L /\1_ASAP7_75t_R /' $(NETLIST) > $(1)
 	@echo "$(NETLIST): $$(grep -cE '$(PHYSICAL_CELL)' $(NETLIST)) tap, fill and decap cells left out"
 endef
 
