@@ -31,7 +31,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
        Header-buffer writes take phase B and reads phase A, and the head
        read moves to cycle 7.
      - workload run (``mpps`` at least 530); the top's assertion that no
-       wrapper sees two requests in a cycle, in every run
+       wrapper sees two requests in a cycle, in every run; fault
+       ``head_read_any_phase`` fails the workload run
    * - 2
      - The queue manager holds ``hdr_out_tready`` high. A registered copy
        of it is a cycle late, so beat 0 is sent twice or valid drops before
@@ -42,7 +43,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
        directly. The ready outputs come from flops with a two-entry skid
        buffer behind them.
      - backpressure run (random ready on every port), with a protocol
-       checker on each stream and AXI4-Lite channel in every run
+       checker on each stream and AXI4-Lite channel in every run; fault
+       ``registered_hdr_out_ready`` fails the backpressure run
    * - 3
      - On a cold cache, 16 new flows take every miss entry. The 17th waits
        in its compare stage after its key-store read, and no entry may be
@@ -52,7 +54,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
        when none is free. An entry is freed after its install, with no
        waiter left and every earlier lookup past its confirm stage.
      - miss-pipeline model (``model/miss_pipeline.m``); misses run (every
-       entry sent, then more new keys)
+       entry sent, then more new keys); fault
+       ``lookup_without_free_entry`` fails the misses run
    * - 4
      - Beat 0 in cycles 0 and 3 gives key-store reads in cycles 3 and 6,
        of opposite parity. The second read meets a fill's read or write on
@@ -81,7 +84,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - The confirm stage also matches the fill taken in its own cycle. An
        entry is freed only when no waiter is left unresolved.
      - miss-pipeline model; fills run (a fill at every cycle offset from a
-       packet of the same key)
+       packet of the same key); fault ``confirm_stale_entry_state`` fails
+       the fills run
    * - 7
      - All 16 entries are SENT, and a new key's hash matches a live entry
        of another key. The decision to allocate comes a cycle after the
@@ -90,7 +94,8 @@ Severity is *blocker* (the block fails its function or rate), *major*
      - As row 3. The entry is reserved before the read, so a hash match
        with a different key uses it.
      - miss-pipeline model; misses run (keys with equal CRC-32, with every
-       entry sent)
+       entry sent); fault ``lookup_without_free_entry`` fails the misses
+       run
    * - 8
      - ``rst_n`` is asserted just before beat 0's handshake. The parser
        counts the beat as taken, the block forgets it, and every later

@@ -196,3 +196,39 @@ sources.VSS = [
   ["M9", 125.482, 487.110], ["M9", 125.482, 493.110], ["M9", 125.482, 499.110],
   ["M9", 131.482, 487.110], ["M9", 131.482, 493.110], ["M9", 131.482, 499.110],
 ]
+
+# FAULTS
+# Each patch takes the fix of one design review row out of the RTL.
+[[fault]]
+patch = "tests/faults/head_read_any_phase.patch"
+fails = "bench:run/test=workload"
+
+[[fault]]
+patch = "tests/faults/registered_hdr_out_ready.patch"
+fails = "bench:run/test=backpressure,seed=1"
+
+[[fault]]
+patch = "tests/faults/lookup_without_free_entry.patch"
+fails = "bench:run/test=misses"
+
+[[fault]]
+patch = "tests/faults/confirm_stale_entry_state.patch"
+fails = "bench:run/test=fills"
+
+# The netlist checks need a routed layout. The command must also pass on a
+# clean copy, so each build damages the routed netlist in place.
+[[fault]]
+name = "scan_skipped_flop"
+build = "tclsh tests/cases/scan_skipped_flop.tcl build/flow/8_route.v build/flow/scan_chains.tsv build/flow/8_route.v"
+command = "make scan-shift NETLIST=build/flow/8_route.v SCAN_CHAINS=build/flow/scan_chains.tsv"
+says = "FAIL chain 5"
+needs = ["build/flow/8_route.v", "build/flow/scan_chains.tsv"]
+release = true
+
+[[fault]]
+name = "mbist_blind_compare"
+build = "tclsh tests/cases/mbist_blind_compare.tcl build/flow/8_route.v build/flow/8_route.v"
+command = "make mbist-gate NETLIST=build/flow/8_route.v"
+says = "FAIL macro 4"
+needs = ["build/flow/8_route.v"]
+release = true
