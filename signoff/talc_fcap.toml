@@ -222,7 +222,7 @@ name = "scan_skipped_flop"
 build = "tclsh tests/cases/scan_skipped_flop.tcl build/flow/8_route.v build/flow/scan_chains.tsv build/flow/8_route.v"
 command = "make scan-shift NETLIST=build/flow/8_route.v SCAN_CHAINS=build/flow/scan_chains.tsv"
 says = "FAIL chain 5"
-needs = ["build/flow/8_route.v", "build/flow/scan_chains.tsv"]
+needs = ["build/flow/8_route.v", "build/flow/scan_chains.tsv", "build/handoff/talc_fcap.stil"]
 release = true
 
 [[fault]]
