@@ -351,13 +351,13 @@ models and our models of the two macros:
      - What it does
      - Last result
    * - ``make scan-shift``
-     - shifts a 512-bit stream through all 16 chains at 10 ns, with the
-       lengths from the chain file, and compares it at each ``scan_out``
+     - shifts known data through all 16 chains at 10 ns and compares
+       what leaves each ``scan_out`` with the chain file's order
      - run r15, 16 of 16 chains
    * - ``make mbist-gate``
-     - runs March C- through the TAP once clean and once each with a
-       stuck bit in ``u_ks_w1_m1`` and in ``u_hb_m2``, and expects that
-       macro's fail bit alone
+     - runs March C- through the TAP on clean macros and again with a
+       stuck bit injected into a macro, and expects that macro's fail bit
+       alone
      - run r15, 45 of 45
    * - ``make xreset``
      - four-state simulation of the RTL and the netlist from unknown
