@@ -897,7 +897,9 @@ Test
   where a chain crosses from the ``clk`` tree to the ``clk_lite`` tree. The TAP flops stay out of
   the chains, since they control test, and no chain ends on a
   synchronizer's first stage.
-- Every clock gate is instantiated as an ``ICGx1`` with ``scan_en`` on its test enable, and the layout's repair may upsize it (``ICGx2`` to ``ICGx8DC``).
+- Every clock gate is instantiated as an ``ICGx1`` with ``scan_en`` on its
+  test enable, and the layout's repair may upsize it (``ICGx2`` to
+  ``ICGx8DC``).
 - The TAP instructions are BYPASS, IDCODE, SCAN_MODE, MBIST_RUN and
   MBIST_STATUS. The BIST start and done cross with two-flop synchronizers,
   and the fail bits are read only with done.
