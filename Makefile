@@ -23,7 +23,7 @@ SDC := constraints/talc_fcap.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 PLACED := $(FLOW_DIR)/6_detail_place
 
-.PHONY: synth place cts route gds views handoff bumps equiv early checks picture congestion ci signoff FORCE
+.PHONY: synth place cts route eco gds views handoff bumps equiv early checks picture congestion ci signoff FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -71,6 +71,15 @@ cts: $(FLOW_DIR)/7_cts.odb
 
 route: $(ROUTED).odb
 
+# The ECO stage judges the routed layout with extracted parasitics in every
+# mode at both corners and repairs what fails. Its checkpoint is the layout
+# from which the GDS and the hand-off views are made, also when it changed
+# nothing.
+ECO := $(FLOW_DIR)/9_eco
+$(eval $(call stage,9_eco,$(ROUTED).odb,eco))
+
+eco: $(ECO).odb
+
 # The GDS takes the kit's cell layouts into the routed DEF. The fakeram
 # macros ship no layout and stay empty cells, as in the kit's own flow.
 CELL_GDS := $(foreach vt,R L SL,$(PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
@@ -79,8 +88,8 @@ LAYOUT_LEFS = $(PLATFORM)/lef/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(PLA
 
 gds: $(FLOW_DIR)/final.gds
 
-$(FLOW_DIR)/final.def: $(ROUTED).odb
-	cp $(ROUTED).def $@
+$(FLOW_DIR)/final.def: $(ECO).odb
+	cp $(ECO).def $@
 
 $(FLOW_DIR)/final.gds: $(FLOW_DIR)/final.def flow/gds_merge.py
 	klayout -zz -r flow/gds_merge.py -rd design_def=$< -rd design_gds=$@ \
@@ -133,7 +142,7 @@ HANDOFF_DIR := $(BUILD)/handoff
 
 handoff: $(HANDOFF_DIR)/talc_fcap_fast.lib $(FLOW_DIR)/final.gds
 
-$(HANDOFF_DIR)/inputs: $(ROUTED).odb flow/handoff.tcl $(FLOW_COMMON) FORCE
+$(HANDOFF_DIR)/inputs: $(ECO).odb flow/handoff.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(HANDOFF_DIR)/talc_fcap_slow.lib: $(HANDOFF_DIR)/inputs
