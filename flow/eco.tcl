@@ -3,26 +3,54 @@ source flow/common.tcl
 set eco_modes {func shift mbist}
 set eco_corners {slow fast}
 
+# SIGN-OFF'S TIMER
+# The router's own extraction read 8% more capacitance than sign-off's
+# (run r18), and its copy of the port budget helper picks another reference
+# register, which moved port slacks by 2 ps. The stage therefore extracts
+# and times the layout with the open tools that sign-off runs, from the DEF,
+# which is all that they can read of the database.
+set timer openroad
+
+# SIGN-OFF EXTRACTION
+# The technology LEF holds no cut resistance, so the cuts take those of the
+# kit's RC file, in ohms, as sign-off's do.
+if {[info exists ::env(ECO_EXTRACT)]} {
+  lassign $::env(ECO_EXTRACT) def spef database
+  foreach lef [concat [list $tech_lef] $cell_lefs $macro_lefs] {
+    read_lef $lef
+  }
+  read_def $def
+  set rc_file [open $platform/setRC.tcl]
+  foreach {line layer kohms} [regexp -all -inline -line {^set_layer_rc -via (\S+) -resistance (\S+)} [read $rc_file]] {
+    [[ord::get_db_tech] findLayer $layer] setResistance [expr {$kohms * 1000.0}]
+  }
+  close $rc_file
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+  write_spef $spef
+  write_db $database
+  exit
+}
+
 # ONE-CORNER TIMING
 # Sign-off times each mode and corner in a session of its own. With both
-# corners loaded, the port budgets take their reference register from both
-# corners at once, which moves port slacks by a few ps, so the stage judges
-# the layout the same way, in sessions of its own that it starts below.
+# corners loaded, the port budgets take their reference register from both,
+# so the stage judges the layout the same way.
 if {[info exists ::env(ECO_JUDGE)]} {
-  lassign $::env(ECO_JUDGE) checkpoint spef mode corner result
+  lassign $::env(ECO_JUDGE) database spef mode corner result
   set libs [expr {$corner eq "slow" ? $slow_libs : $fast_libs}]
   foreach lib [concat $libs $macro_libs] {
     read_liberty $lib
   }
-  read_db $stage_dir/$checkpoint.odb
+  read_db $database
   read_spef $spef
-  set_operating_conditions -analysis_type on_chip_variation
-  set sta_recovery_removal_checks_enabled 1
-  set sta_gated_clock_checks_enabled 1
   set ::clock_tree_built 1
   set ::env(SIGNOFF_MODE) $mode
   read_constraints
   set_propagated_clock [all_clocks]
+  set_operating_conditions -analysis_type on_chip_variation
+  set sta_recovery_removal_checks_enabled 1
+  set sta_gated_clock_checks_enabled 1
   read_spef $spef
 
   set figures [list $mode $corner \
@@ -32,39 +60,52 @@ if {[info exists ::env(ECO_JUDGE)]} {
   puts $out [join $figures \t]
   close $out
 
-  report_checks -path_delay max -format full_clock_expanded -fields {slew cap} -digits 1
-  report_checks -path_delay min -format full_clock_expanded -fields {slew cap} -digits 1
+  report_checks -path_delay max -group_path_count 3 -format full_clock_expanded -fields {slew cap} -digits 1
+  report_checks -path_delay min -group_path_count 3 -format full_clock_expanded -fields {slew cap} -digits 1
   report_check_types -max_slew -max_capacitance -violators -digits 1
   report_check_types -max_slew -max_capacitance -digits 1
   exit
 }
 
-# Each mode and corner in a session of its own, the three modes of a corner
-# at a time. Returns {mode corner setup setup_tns hold hold_tns slews loads}
-# for each, in ps.
-proc judge {checkpoint spef label} {
-  set executable [info nameofexecutable]
+proc run_session {name variable value threads} {
+  set ::env($variable) $value
+  set command "NUM_CORES=$threads $::timer -exit -no_splash -log $name.log [info script] > /dev/null 2>&1"
+  set session [open |[list sh -c $command] r]
+  unset ::env($variable)
+  return $session
+}
+
+proc end_session {session name} {
+  if {[catch {close $session} message]} {
+    error "session $name.log failed: $message"
+  }
+}
+
+# Extraction from the DEF, then each mode and corner in a session of its
+# own, the three modes of a corner at a time. Returns the SPEF and
+# {mode corner setup setup_tns hold hold_tns slews loads} for each, in ps.
+proc judge {def label} {
+  set name $::stage_dir/9_eco_${label}_extract
+  set spef $::stage_dir/9_eco_$label.spef
+  set database $::stage_dir/9_eco_${label}_timer.odb
+  end_session [run_session $name ECO_EXTRACT [list $def $spef $database] 4] $name
+
   set figures {}
   foreach corner $::eco_corners {
     set sessions {}
     foreach mode $::eco_modes {
       set name $::stage_dir/9_eco_${label}_${mode}_$corner
       file delete $name.tsv
-      set ::env(ECO_JUDGE) [list $checkpoint $spef $mode $corner $name.tsv]
-      set command "NUM_CORES=1 $executable -exit -no_splash -log $name.log [info script] > /dev/null 2>&1"
-      lappend sessions [open |[list sh -c $command] r] $name
+      lappend sessions [run_session $name ECO_JUDGE [list $database $spef $mode $corner $name.tsv] 1] $name
     }
     foreach {session name} $sessions {
-      if {[catch {close $session} message]} {
-        error "timing session $name.log failed: $message"
-      }
+      end_session $session $name
       set in [open $name.tsv]
       lappend figures [split [string trim [read $in]] \t]
       close $in
     }
   }
-  unset ::env(ECO_JUDGE)
-  return $figures
+  return [list $spef $figures]
 }
 
 proc print_judgement {title figures} {
@@ -93,19 +134,11 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 set ::clock_tree_built 1
 set block [ord::get_db_block]
 
-# EXTRACTION
-# The same rules as sign-off's, one model for every corner. The timer sees
-# an extraction only through a SPEF.
-set rules $platform/rcx_patterns.rules
-extract_parasitics -ext_model_file $rules
-set before_spef $stage_dir/9_eco_before.spef
-write_spef $before_spef
-
 # TIMING BEFORE
 # The margins are those of sign-off, zero, unless a run asks for more.
 set eco_setup_margin [expr {[info exists ::env(ECO_SETUP_MARGIN)] ? $::env(ECO_SETUP_MARGIN) : 0}]
 set eco_hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 0}]
-set before [judge 8_route $before_spef before]
+lassign [judge $stage_dir/8_route.def before] before_spef before
 print_judgement "timing before the ECO (ps), margins setup $eco_setup_margin hold $eco_hold_margin" $before
 set failed [failing $before]
 
@@ -245,10 +278,7 @@ puts "ECO: $resized cells resized, $inserted cells inserted, $rerouted nets rero
 
 # TIMING AFTER
 if {[llength $failed]} {
-  extract_parasitics -ext_model_file $rules
-  set after_spef $stage_dir/9_eco.spef
-  write_spef $after_spef
-  set after [judge 9_eco $after_spef after]
+  lassign [judge $stage_dir/9_eco.def after] after_spef after
   print_judgement "timing before the ECO (ps)" $before
   print_judgement "timing after the ECO (ps)" $after
   set still [failing $after]
