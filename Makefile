@@ -126,22 +126,85 @@ $(VIEW_DIR)/%.lib: $(PLATFORM)/lib/NLDM/%.lib flow/macro_views.py
 	python3 flow/macro_views.py $< $@
 
 # HAND-OFF VIEWS
-# The routed block's abstract, netlist, parasitics and constraints, a timing
-# model for each corner (each in a session of its own) and the scan chain
-# order. The GDS comes from make gds.
+# The routed block's abstract, netlist, parasitics, a timing model for each
+# corner (each in a session of its own), a stand-alone SDC for each mode and
+# the scan chain order. The GDS comes from make gds. All come from the
+# routed database that ROUTED names.
 HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_MODES := func shift mbist
+HANDOFF_SDCS := $(foreach mode,$(HANDOFF_MODES),$(HANDOFF_DIR)/talc_fcap_$(mode).sdc)
+HANDOFF_VIEWS := $(HANDOFF_DIR)/talc_fcap_slow.lib $(HANDOFF_DIR)/talc_fcap_fast.lib $(HANDOFF_SDCS)
 
-handoff: $(HANDOFF_DIR)/talc_fcap_fast.lib $(FLOW_DIR)/final.gds
+.PHONY: handoff-check handoff-check-bad
 
-$(HANDOFF_DIR)/inputs: $(ROUTED).odb flow/handoff.tcl $(FLOW_COMMON) FORCE
+handoff: $(HANDOFF_VIEWS) $(FLOW_DIR)/final.gds
+
+$(HANDOFF_DIR)/inputs: $(ROUTED).odb flow/handoff.tcl flow/handoff_sdc.tcl $(FLOW_COMMON) FORCE
 	$(stamp)
 
 $(HANDOFF_DIR)/talc_fcap_slow.lib: $(HANDOFF_DIR)/inputs
-	HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/slow.log)
+	rm -f $(HANDOFF_DIR)/talc_fcap.sdc
+	HANDOFF_LAYOUT=$(ROUTED).odb HANDOFF_CORNER=slow $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/slow.log)
 	cp $(FLOW_DIR)/scan_chains.tsv $(HANDOFF_DIR)/talc_fcap_scan_chains.tsv
 
 $(HANDOFF_DIR)/talc_fcap_fast.lib: $(HANDOFF_DIR)/talc_fcap_slow.lib
-	HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/fast.log)
+	HANDOFF_LAYOUT=$(ROUTED).odb HANDOFF_CORNER=fast $(call layout,flow/handoff.tcl,$(HANDOFF_DIR)/fast.log)
+
+$(HANDOFF_DIR)/talc_fcap_%.sdc: $(HANDOFF_DIR)/talc_fcap_slow.lib
+	HANDOFF_LAYOUT=$(ROUTED).odb HANDOFF_MODE=$* $(call layout,flow/handoff_sdc.tcl,$(HANDOFF_DIR)/$*_sdc.log)
+
+# HAND-OFF CHECK
+# Each mode's SDC is read alone with the hand-off netlist and SPEF, in the
+# flow tool and in sta, and timed against the project's constraints; each
+# timing model is timed in the block's port context against the block.
+# Every session is one mode at one corner.
+CHECK_HANDOFF_DIR := $(HANDOFF_DIR)/check
+CHECK_CORNERS := slow fast
+CHECK_RUNS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(CHECK_CORNERS),project_$(mode)_$(corner) handoff_$(mode)_$(corner) sta_$(mode)_$(corner))) \
+  $(foreach mode,$(HANDOFF_MODES),project_$(mode)_both) $(foreach corner,$(CHECK_CORNERS),numbers_func_$(corner) model_func_$(corner))
+check_fields = $(subst _, ,$(notdir $(basename $@)))
+
+handoff-check: $(foreach run,$(CHECK_RUNS),$(CHECK_HANDOFF_DIR)/$(run).tsv) flow/handoff_report.tcl
+	tclsh flow/handoff_report.tcl $(CHECK_HANDOFF_DIR) "$(HANDOFF_MODES)" "flow sta" $(HANDOFF_SDCS)
+
+$(CHECK_HANDOFF_DIR)/stamp: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+	@mkdir -p $(@D)
+	touch $@
+
+define check_session
+$(CHECK_HANDOFF_DIR)/$(1)_%.tsv: $(2)
+	CHECK_STEP=$(1) CHECK_MODE=$$(word 2,$$(check_fields)) CHECK_CORNER=$$(word 3,$$(check_fields)) CHECK_OUT=$$@ \
+	  $$(call layout,flow/handoff_check.tcl,$$(@:.tsv=.log))
+	test -s $$@
+endef
+
+$(eval $(call check_session,project,$(CHECK_HANDOFF_DIR)/stamp))
+$(eval $(call check_session,handoff,$(CHECK_HANDOFF_DIR)/stamp))
+$(eval $(call check_session,numbers,$(CHECK_HANDOFF_DIR)/handoff_%.tsv))
+$(eval $(call check_session,model,$(CHECK_HANDOFF_DIR)/handoff_%.tsv))
+
+$(CHECK_HANDOFF_DIR)/sta_%.tsv: $(CHECK_HANDOFF_DIR)/stamp
+	CHECK_STA=1 CHECK_STEP=handoff CHECK_MODE=$(word 2,$(check_fields)) CHECK_CORNER=$(word 3,$(check_fields)) CHECK_OUT=$@ \
+	  sta -no_splash -exit flow/handoff_check.tcl > $(@:.tsv=.log) 2>&1 || { tail -20 $(@:.tsv=.log); exit 1; }
+	test -s $@
+
+# The check must fail on views with known faults: a header budget changed,
+# a pin that the netlist lacks, a dollar sign and a source line in the
+# functional SDC, and the slow model given as the fast one. The flow tool
+# alone reads them, in the functional mode.
+BAD_HANDOFF_DIR := $(BUILD)/handoff_bad
+
+handoff-check-bad: $(foreach corner,$(CHECK_CORNERS) both,$(CHECK_HANDOFF_DIR)/project_func_$(corner).tsv) tests/cases/handoff_bad_views.tcl
+	rm -rf $(BAD_HANDOFF_DIR) && mkdir -p $(BAD_HANDOFF_DIR)/check
+	tclsh tests/cases/handoff_bad_views.tcl $(HANDOFF_DIR) $(BAD_HANDOFF_DIR)
+	cp $(filter %.tsv,$^) $(BAD_HANDOFF_DIR)/check/
+	for step in handoff numbers model; do for corner in $(CHECK_CORNERS); do \
+	  HANDOFF_DIR=$(BAD_HANDOFF_DIR) CHECK_STEP=$$step CHECK_MODE=func CHECK_CORNER=$$corner CHECK_OUT=$(BAD_HANDOFF_DIR)/check/$${step}_func_$$corner.tsv \
+	  $(call layout,flow/handoff_check.tcl,$(BAD_HANDOFF_DIR)/check/$${step}_func_$$corner.log); \
+	done; done
+	if tclsh flow/handoff_report.tcl $(BAD_HANDOFF_DIR)/check func flow $(BAD_HANDOFF_DIR)/talc_fcap_func.sdc; then \
+	  echo "FAIL the hand-off check passed views with known faults"; exit 1; fi
+	@echo "the hand-off check fails on the bad views, as it must"
 
 # The bump feed points of signoff/talc_fcap.toml, printed from the grid.
 bumps: $(FLOW_DIR)/2_pdn.odb

@@ -15,7 +15,7 @@ if {$corner eq "slow"} {
 foreach lib [concat $corner_libs $macro_libs] {
   read_liberty $lib
 }
-read_db $stage_dir/8_route.odb
+read_db $::env(HANDOFF_LAYOUT)
 
 # PARASITICS
 # Both corners use one set of extraction rules, so the slow session writes
@@ -46,7 +46,8 @@ report_worst_slack -min -digits 1
 # VIEWS
 write_timing_model -library_name talc_fcap_$corner $handoff_dir/talc_fcap_$corner.lib
 if {$corner eq "slow"} {
-  write_verilog $handoff_dir/talc_fcap.v
+  # Fill, decap and tap cells have no timing view and no signal, so the
+  # netlist leaves them out.
+  write_verilog -remove_cells [concat $fill_cells $tap_cell] $handoff_dir/talc_fcap.v
   write_abstract_lef -bloat_occupied_layers $handoff_dir/talc_fcap.lef
-  file copy -force $sdc_file $handoff_dir/talc_fcap.sdc
 }
