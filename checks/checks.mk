@@ -123,7 +123,7 @@ stil: $(TEST_DIR)/talc_fcap.stil
 
 svf: $(TEST_DIR)/talc_fcap_mbist.svf
 
-$(TEST_TRACE) &: build/flow/8_route.odb flow/test_trace.tcl flow/settings.tcl
+$(TEST_TRACE) &: build/flow/9_eco.odb flow/test_trace.tcl flow/settings.tcl
 	@mkdir -p $(TEST_DIR)
 	$(call layout_check,flow/test_trace.tcl,$(TEST_DIR)/test_trace.log) > /dev/null 2>&1 || \
 	  { grep -E '^chain [0-9]+:|Error' $(TEST_DIR)/test_trace.log; exit 1; }
@@ -131,10 +131,10 @@ $(TEST_TRACE) &: build/flow/8_route.odb flow/test_trace.tcl flow/settings.tcl
 
 $(TEST_DIR)/talc_fcap.stil: $(TEST_TRACE) flow/stil.py rtl/talc_pkg.sv rtl/jtag_tap.sv
 	python3 flow/stil.py --trace $(TEST_DIR)/talc_fcap_scan_trace.tsv --ports $(TEST_DIR)/talc_fcap_ports.tsv \
-	  --package rtl/talc_pkg.sv --tap rtl/jtag_tap.sv --layout build/flow/8_route.odb --out $@
+	  --package rtl/talc_pkg.sv --tap rtl/jtag_tap.sv --layout build/flow/9_eco.odb --out $@
 
 $(TEST_DIR)/talc_fcap_mbist.svf $(TEST_DIR)/talc_fcap_mbist_map.tsv &: $(TEST_TRACE) flow/mbist_svf.py \
   rtl/talc_pkg.sv rtl/talc_fcap.sv rtl/mbist_ctrl.sv rtl/jtag_tap.sv
 	python3 flow/mbist_svf.py --places $(TEST_DIR)/talc_fcap_macro_places.tsv --package rtl/talc_pkg.sv \
-	  --top rtl/talc_fcap.sv --controller rtl/mbist_ctrl.sv --tap rtl/jtag_tap.sv --layout build/flow/8_route.odb \
+	  --top rtl/talc_fcap.sv --controller rtl/mbist_ctrl.sv --tap rtl/jtag_tap.sv --layout build/flow/9_eco.odb \
 	  --svf $(TEST_DIR)/talc_fcap_mbist.svf --map $(TEST_DIR)/talc_fcap_mbist_map.tsv

@@ -1,6 +1,6 @@
 source flow/settings.tcl
 
-set layout $stage_dir/8_route.odb
+set layout $stage_dir/9_eco.odb
 if {[info exists ::env(TEST_LAYOUT)]} {
   set layout $::env(TEST_LAYOUT)
 }

@@ -219,16 +219,16 @@ fails = "bench:run/test=fills"
 # clean copy, so each build damages the routed netlist in place.
 [[fault]]
 name = "scan_skipped_flop"
-build = "tclsh tests/cases/scan_skipped_flop.tcl build/flow/8_route.v build/flow/scan_chains.tsv build/flow/8_route.v"
-command = "make scan-shift NETLIST=build/flow/8_route.v SCAN_CHAINS=build/flow/scan_chains.tsv"
+build = "tclsh tests/cases/scan_skipped_flop.tcl build/flow/9_eco.v build/flow/scan_chains.tsv build/flow/9_eco.v"
+command = "make scan-shift NETLIST=build/flow/9_eco.v SCAN_CHAINS=build/flow/scan_chains.tsv"
 says = "FAIL chain 5"
-needs = ["build/flow/8_route.v", "build/flow/scan_chains.tsv", "build/handoff/talc_fcap.stil"]
+needs = ["build/flow/9_eco.v", "build/flow/scan_chains.tsv", "build/handoff/talc_fcap.stil"]
 release = true
 
 [[fault]]
 name = "mbist_blind_compare"
-build = "tclsh tests/cases/mbist_blind_compare.tcl build/flow/8_route.v build/flow/8_route.v"
-command = "make mbist-gate NETLIST=build/flow/8_route.v"
+build = "tclsh tests/cases/mbist_blind_compare.tcl build/flow/9_eco.v build/flow/9_eco.v"
+command = "make mbist-gate NETLIST=build/flow/9_eco.v"
 says = "FAIL macro 4"
-needs = ["build/flow/8_route.v"]
+needs = ["build/flow/9_eco.v"]
 release = true

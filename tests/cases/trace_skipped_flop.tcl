@@ -4,7 +4,7 @@
 # feeds two scan inputs. Run in the layout tool:
 #   TRACE_CASE_DB=OUT.odb laypnr -exit tests/cases/trace_skipped_flop.tcl
 source flow/settings.tcl
-read_db $stage_dir/8_route.odb
+read_db $stage_dir/9_eco.odb
 set block [ord::get_db_block]
 set chain 5
 set position 1000
