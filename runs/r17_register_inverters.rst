@@ -40,10 +40,11 @@ under the polarity rule wherever they are placed. The 8,640 others feed
 logic alone, mostly the and-or cells that build the window multiplexers
 (AO332, AO32) and the key compares (AO221, XNOR2). A reader of that kind
 can take QN directly only if the cone behind it turns to its inverting
-dual, and the kit has its inverting complex gates (AOI32, AOI332, OAI22,
-NAND4 and the like) in narrow sizes only, which the synthesis and layout
-cell lists bar. With those gone the mapper has no inverting cell to take
-the QN phase into.
+dual, and the kit has most of its inverting complex gates (AOI32, AOI332,
+OAI33, NAND4 and the like) in narrow sizes only, which the synthesis and
+layout cell lists bar. The inverting cells left are the small ones (NAND2,
+NOR3, AOI21, OAI22 and a few more), so the wide and-or readers cannot take
+the QN phase.
 
 What was tried
 --------------
