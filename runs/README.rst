@@ -185,3 +185,66 @@ figures of the last whole run (r13), written by the sign-off command's
      - not measured
      - 148,206 routed
      - `r14_scan_order_by_gate.rst <r14_scan_order_by_gate.rst>`_
+   * - r15
+     - 665741f
+     - GDS; own checks pass; sign-off port audits started, not finished
+       (machine shut down)
+     - +28.2 (flow, func SS)
+     - not measured
+     - +14.9 (flow, FF)
+     - 0
+     - 0 (router)
+     - 23,786
+     - 147,772 placed (census)
+     - `r15_main_scan_by_gate.rst <r15_main_scan_by_gate.rst>`_
+   * - r16
+     - 665741f (branch ``bench``: 93aa790, b5e933f, ee531d7)
+     - RTL only: bench 17 of 17 with the resets run for review row 18,
+       four-state reset check 22 of 22 with ``tdo`` from power-up,
+       pipeline model
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `r16_reset_and_model.rst <r16_reset_and_model.rst>`_
+   * - r17
+     - 665741f with inverting narrow cells allowed in synthesis
+       (uncommitted, records on branch ``synth``)
+     - routed; setting not taken, since setup fell by 16 ps and the
+       routed cells rose by 3,324
+     - +12.0 (flow, func SS)
+     - not measured
+     - +15.0 (flow, FF)
+     - 21 edges over the adjusted capacity, with free tracks
+     - 0 (router)
+     - 22,688
+     - 143,334 routed, taps and fill aside
+     - `r17_register_inverters.rst <r17_register_inverters.rst>`_
+   * - r21
+     - 909d50a, on the routed database of r15
+     - STIL and SVF written; scan shift 17 of 17 and March C- 240 of 240
+       played from them; eight bad cases fail
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `r21_test_descriptions.rst <r21_test_descriptions.rst>`_
+   * - r22
+     - 4a8633e
+     - RTL faults for review rows 1, 2, 3 and 7, and 6: sign-off faults
+       check 4 of 4 in 997 s; the two netlist faults fail their checks on
+       the netlist of r15
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `r22_faults.rst <r22_faults.rst>`_
