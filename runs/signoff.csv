@@ -1,7 +1,7 @@
 name,figure,value
 talc_fcap,bench_hit_latency_cycles,20
 talc_fcap,bench_mpps,530.2
-talc_fcap,cell_area_um2,24737.8
+talc_fcap,cell_area_um2,23786.1
 talc_fcap,core_area_um2,81499.7
 talc_fcap,die_area_um2,82987.6
 talc_fcap,excepted_endpoints,192
