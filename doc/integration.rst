@@ -243,30 +243,80 @@ content. After the test:
 Hand-off views
 --------------
 
-``make handoff`` writes the views of the routed block into
-``build/handoff``. The GDS comes from ``make gds`` as
-``build/flow/final.gds``.
+``make handoff`` writes every view from the final layout, the checkpoint
+of the ECO stage, into ``build/handoff``. Release 1.0's views come from
+the release run's build (run r23).
 
 .. list-table::
    :header-rows: 1
 
    * - File
+     - Corner and mode
      - Contents
+     - How it was checked
+   * - ``talc_fcap.gds``
+     - all
+     - the merged layout: the kit's cell layouts in the final DEF. The
+       SRAM macros are empty cells, since the kit ships no layout for
+       them, and the chip's merge takes their layouts from the memory
+       supplier
+     - the sign-off command's drc and lvs checks read the same file
+       (``build/flow/final.gds``)
    * - ``talc_fcap.lef``
+     - all
      - abstract: outline, signal pins on M5 to M7, VDD and VSS pins on M9,
        obstructions on the layers that the block uses
-   * - ``talc_fcap_slow.lib``, ``talc_fcap_fast.lib``
-     - timing models at SS 0.63 V 100 C and FF, functional mode
+     - not checked by a tool of its own; its pins come from the same
+       database that sign-off's lvs check traced
+   * - ``talc_fcap_slow.lib``
+     - SS 0.63 V 100 C, functional
+     - timing model
+     - timed in the block's port context against the routed netlist with
+       its SPEF (``make handoff-check``, run r20)
+   * - ``talc_fcap_fast.lib``
+     - FF, functional
+     - timing model
+     - as the slow model
    * - ``talc_fcap.v``
-     - the routed netlist, with scan and hold cells
+     - all
+     - the final netlist, with scan and hold cells, without fill, decap
+       and tap cells
+     - the project's scan shift, four-state reset and March C-
+       simulations ran on the same netlist with those cells
+       (``build/flow/9_eco.v``)
    * - ``talc_fcap.spef``
-     - parasitics extracted from the routed layout
-   * - ``talc_fcap.sdc``
-     - the constraints of every mode, chosen by ``sdc_mode`` or
-       ``SIGNOFF_MODE`` (``func``, ``shift``, ``mbist``)
+     - both corners
+     - parasitics extracted from the final layout with the kit's rules
+     - read by ``make handoff-check``. Sign-off extracts its own
+   * - ``talc_fcap_func.sdc``, ``talc_fcap_shift.sdc``,
+       ``talc_fcap_mbist.sdc``
+     - one mode each, both corners
+     - stand-alone constraints. Every port delay is a number, taken
+       against the clock at a register's clock pin that the hand-off
+       netlist holds (``-reference_pin``), and no file sources another or
+       reads a variable
+     - ``make handoff-check`` reads each file alone with the netlist and
+       SPEF, in the layout tool and in OpenSTA, and compares its slacks
+       with those of the project's constraints (run r20)
    * - ``talc_fcap_scan_chains.tsv``
+     - shift
      - the scan order: chain, position from ``scan_in``, instance, kind
        (flop or lockup latch) and clock
+     - the layout check traces every chain through the final database
+   * - ``talc_fcap.stil``
+     - shift and capture
+     - IEEE 1450 description of the test setup through the TAP, the 16
+       chains, and the shift and capture timing
+     - played by ``make scan-shift`` on the final netlist
+   * - ``talc_fcap_mbist.svf``, ``talc_fcap_mbist_map.tsv``
+     - MBIST
+     - the TAP sequence that runs March C- on all 14 macros and reads
+       MBIST_STATUS, and the map from each fail bit to its macro and
+       place
+     - played by ``make mbist-gate`` on the final netlist, clean and with
+       each macro stuck in turn
+
+The Test notes describe the STIL and SVF in full.
 
 Each timing model is written in a session that loads only its own corner.
 With both corners loaded, the fast model would take the slow corner's
@@ -277,8 +327,30 @@ own drivers once. Paths inside the block that the constraints bound with
 ``clk``) are left out of the models, so they are timed only inside the
 block. The models describe the functional mode, in which ``test_mode``
 holds ``scan_out`` at 0, so those 16 outputs have no arcs. Shift timing
-at the block's ports is the SDC's shift mode. One set of extraction rules
-serves both corners, so both models read the same SPEF.
+at the block's ports is in ``talc_fcap_shift.sdc``. One set of extraction
+rules serves both corners, so both models read the same SPEF.
+
+The models were timed against the routed block in the same port context
+(run r20). Outside the resets they agree within 3.8 ps at both corners,
+and where a model is the optimistic side it is by at most 0.8 ps at the
+header, miss and fill and AXI4-Lite ports, and 3.0 ps at the TAP.
+
+The reset inputs are the exception. The block bounds ``rst_n`` and
+``lite_rst_n`` by a max delay of one ``clk`` period (943 ps) from the port
+to their synchronizers, and ``trst_n`` by 10 ns, both ignoring clock
+latency. The routed block meets them with 720 ps of slack at SS and
+831 ps at FF on the ``rst_n`` and ``lite_rst_n`` paths. The models can
+express these paths only as recovery checks against the clock pin, with
+the block's clock latency folded in, and then report 361 ps (SS) and
+195 ps (FF) more slack than the block has. The resets are asynchronous and
+are synchronized inside the block, so the chip times its reset network to
+the block's ports by its own rules and does not rely on the models'
+reset arcs.
+
+OpenSTA 3.1.0 reads the hand-off SDC without warnings, but times the TAP's
+inputs 15.5 ps later at SS than the layout tool does with the same files,
+on budgets of 10 ns, and ``clk_lite`` hold 2.8 ps better. The cause is not
+known (run r20).
 
 The TAP instructions, the MBIST_STATUS layout and the macro order of the
 fail bits are in the Interface document, section TAP, and the scan ports
