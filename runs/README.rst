@@ -248,3 +248,28 @@ figures of the last whole run (r13), written by the sign-off command's
      - not applicable
      - not applicable
      - `r22_faults.rst <r22_faults.rst>`_
+   * - r18
+     - 673e409
+     - ECO stage on the routed layout of a clean clone: nothing fails in
+       any mode or corner, nothing changed
+     - +27.5 (ECO stage, func SS; sign-off's equal)
+     - 0
+     - +9.8 (ECO stage, shift FF; sign-off's equal)
+     - 0
+     - 0 (router)
+     - 23,786 (sign-off placement)
+     - 147,772 placed (census)
+     - `r18_eco_stage.rst <r18_eco_stage.rst>`_
+   * - r20
+     - 673e409
+     - hand-off check: models within 3.8 ps of the block outside the
+       resets; check fails on 11 listed SDC and timer differences; bad
+       views fail with 36
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - not applicable
+     - `r20_handoff_models.rst <r20_handoff_models.rst>`_

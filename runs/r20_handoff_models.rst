@@ -31,8 +31,8 @@ The bad-view case (``make handoff-check-bad``) plants known faults in
 copies of the views: a changed header budget, a pin that the netlist
 lacks, a dollar sign and a source line in the functional SDC, and the slow
 model given as the fast one. On this layout's views
-(``build/handoff_bad``) the check reported each of them: the header-in
-setup at FF moved from 281.7 to 361.7 ps against the model, the missing
+(``build/handoff_bad``) the check reported each of them: with the lower budget the block's
+header-in setup at FF read 361.7 ps where the model gave 348.0, the missing
 pin and the dollar sign's port came out as reading warnings
 (``STA-0363``, ``STA-0366``), the SDC was found to hold ``source`` and a
 dollar sign, and every port of the fast model differed from the block.
