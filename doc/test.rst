@@ -10,7 +10,8 @@ black box to scan.
 
 The figures below name the run that made them. Chain figures come from
 the layout of run r15 (commit 665741f), whose chain file is
-``build/flow/scan_chains.tsv`` of that run.
+``build/flow/scan_chains.tsv`` of that run. The release layout (run r23)
+has the same chain counts and lengths, with the same cell census.
 
 Scan chains
 -----------
