@@ -23,7 +23,8 @@ Release layout
 
 Run r18 is the ECO stage in the flow of commit 673e409, the release
 commit, built from a clean clone (the release run's build, r23). The
-routed layout is the one of r15, to the byte.
+routed layout has the timing and the cell census of r15, and a second
+clean clone at the release commit 2116ff8 built the same DEF to the byte.
 
 .. code-block:: text
 
