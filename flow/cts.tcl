@@ -199,11 +199,17 @@ set_wire_rc -clock -layer $clock_wire_layer
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair also pads ends that meet the margin narrowly, with a reserve of
+# its own: on the global routes of run r15 it lifted 3,600 ends that stood
+# between 0 and 24 ps, whatever the margin from 5 to 15 ps. The make include
+# in tools/ gives the option that leaves these ends alone.
+set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
 # The kit's delay cells are barred with the other weak cells, but they mend
 # hold with fewer cells than buffers do.
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

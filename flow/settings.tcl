@@ -110,9 +110,16 @@ set macro_clock_lead 40
 set macro_buffer_delay 25
 set macro_tap_window 20
 set setup_margin 10
-# Sign-off's extraction reads hold up to 15 ps worse than the flow's
-# estimate at the fast corner (run r04), and slews up to 11% slower.
-set hold_margin 15
+# Hold is padded for sign-off on the global routes alone. In run r15
+# sign-off's extraction read hold at most 11.5 ps worse than the
+# global-route estimate of the same netlist (4.4 ps at 1% of the ends).
+# Behind the clock tree, repair mends the misses of the placement estimate
+# and keeps nothing in hand, since cells added there stay in the layout
+# whatever the routes later show.
+set cts_hold_margin 0
+set route_hold_margin 12
+# Sign-off's extraction reads slews up to 11% slower than the flow's
+# estimate (run r04).
 set slew_margin 15
 set route_adjustment 0.25
 # Each flavour's rows need fillers of their own implant. Decap cells fill the
