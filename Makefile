@@ -331,3 +331,4 @@ ci:
 
 clean:
 	rm -rf $(SYNTH_DIR) $(FLOW_DIR) $(EQUIV_DIR) $(CHECK_DIR)
+include flow/hold.mk

@@ -29,7 +29,7 @@ foreach clock [all_clocks] {
   set_propagated_clock $clock
 }
 set_operating_conditions -analysis_type on_chip_variation
-sta::set_gated_clk_checks_enabled 1
+set sta_gated_clock_checks_enabled 1
 read_spef $signoff_dir/parasitics/FF.spef
 report_worst_slack -min -digits 1
 
