@@ -59,8 +59,10 @@ $(eval $(call stage,3_scan_swap,$(FLOW_DIR)/2_pdn.odb,scan_swap))
 $(eval $(call stage,4_place,$(FLOW_DIR)/3_scan_swap.odb,place))
 $(eval $(call stage,5_scan_stitch,$(FLOW_DIR)/4_place.odb,scan_stitch))
 $(eval $(call stage,6_detail_place,$(FLOW_DIR)/5_scan_stitch.odb,detail_place))
-$(eval $(call stage,7_cts,$(FLOW_DIR)/6_detail_place.odb,cts))
-$(eval $(call stage,8_route,$(FLOW_DIR)/7_cts.odb,route))
+# The stages with timing repair source the repair hook of tools/.
+export REPAIR_HOOK := tools/repair.tcl
+$(eval $(call stage,7_cts,$(FLOW_DIR)/6_detail_place.odb $(REPAIR_HOOK),cts))
+$(eval $(call stage,8_route,$(FLOW_DIR)/7_cts.odb $(REPAIR_HOOK),route))
 
 place: $(PLACED).odb
 

@@ -2,6 +2,7 @@ source flow/settings.tcl
 set signoff_dir $::env(HOLD_SIGNOFF)
 set mode $::env(HOLD_MODE)
 set table $::env(HOLD_TABLE)
+set cell_table $::env(HOLD_CELLS)
 
 # LIBRARIES
 # Sign-off times the clock gates with views that drop their when conditions,
@@ -200,6 +201,8 @@ proc class_of {path} {
 # A cell counts for the pin whose path has the least slack.
 set cells {}
 set pins_of {}
+set out [open $cell_table w]
+puts $out [join {cell master endpoint slack class} \t]
 dict for {name found} $feeds {
   set worst {}
   foreach load $found {
@@ -209,7 +212,11 @@ dict for {name found} $feeds {
     }
   }
   dict incr cells [class_of $worst]
+  set master [[[$block findInst $name] getMaster] getName]
+  set slack [expr {[llength $worst] ? [format %.1f [lindex $worst 4]] : ""}]
+  puts $out [join [list $name $master [lindex $worst 0] $slack [class_of $worst]] \t]
 }
+close $out
 
 set out [open $table w]
 puts $out [join {pin endpoint startpoint launch capture slack padding launch_gate capture_gate class} \t]

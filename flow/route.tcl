@@ -26,14 +26,19 @@ repair_timing -setup -setup_margin $setup_margin
 
 # Repair also pads ends that meet the margin narrowly, with a reserve of
 # its own: on the global routes of run r15 it lifted 3,600 ends that stood
-# between 0 and 24 ps, whatever the margin from 5 to 15 ps. The make include
-# in tools/ gives the option that leaves these ends alone.
-set hold_repair_options [expr {[info exists ::env(HOLD_REPAIR_OPTIONS)] ? $::env(HOLD_REPAIR_OPTIONS) : ""}]
+# between 0 and 24 ps, whatever the margin from 5 to 15 ps. The repair hook
+# in tools/ gives the options that leave these ends alone.
+set hold_repair_options {}
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 # The kit's delay cells are barred with the other weak cells, but they mend
-# hold with fewer cells than buffers do.
+# hold with fewer cells than buffers do. Hold repair keeps the setup margin,
+# or it pays for hold with setup slack down to zero (a port buffer sized to
+# a delay cell took setup from +28.8 to +3.1 ps on the global routes).
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $route_hold_margin {*}$hold_repair_options
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 
 # Repair can take a port's buffer out and hang a register on the port
