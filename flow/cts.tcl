@@ -196,18 +196,20 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # again with the tree and the taps in place.
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
+# The repair hook of tools/ sets the hold repair's options and what the
+# estimates go by.
+set hold_repair_options {}
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin
 
 # Repair also pads ends that meet the margin narrowly, with a reserve of
 # its own: on the global routes of run r15 it lifted 3,600 ends that stood
-# between 0 and 24 ps, whatever the margin from 5 to 15 ps. The repair hook
-# in tools/ gives the options that leave these ends alone.
-set hold_repair_options {}
-if {[info exists ::env(REPAIR_HOOK)]} {
-  source $::env(REPAIR_HOOK)
-}
+# between 0 and 24 ps, whatever the margin from 5 to 15 ps. The options of
+# the repair hook leave these ends alone.
 # The kit's delay cells are barred with the other weak cells, but they mend
 # hold with fewer cells than buffers do. Hold repair keeps the setup margin,
 # or it pays for hold with setup slack down to zero (a port buffer sized to

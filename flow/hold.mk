@@ -17,7 +17,7 @@ hold_classes: $(VIEWS)
 	  $(call layout_check,flow/hold_classes.tcl,$(HOLD_DIR)/$(HOLD_MODE).log) > /dev/null 2>&1 \
 	  || { tail -20 $(HOLD_DIR)/$(HOLD_MODE).log; exit 1; }
 	sed -n '/^class /,$$p' $(HOLD_DIR)/$(HOLD_MODE).log
-	grep -oE '^ *- hold[0-9]+ HB' $(HOLD_CTS_DEF) | awk '{print $$2}' > $(HOLD_DIR)/cts_cells.txt
+	grep -oE '^ *- [^ ]+ HB[0-9]' $(HOLD_CTS_DEF) | awk '{print $$2}' > $(HOLD_DIR)/cts_cells.txt
 	awk -F '\t' -f flow/hold_stages.awk $(HOLD_DIR)/cts_cells.txt $(HOLD_DIR)/$(HOLD_MODE)_cells.tsv \
 	  | tee $(HOLD_DIR)/$(HOLD_MODE)_stages.txt
 

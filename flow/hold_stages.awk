@@ -1,5 +1,5 @@
 # Delay cells of each class by the stage that put them in: the names in the
-# first file stand in the clock tree stage's checkpoint.
+# first file are delay cells in the clock tree stage's checkpoint.
 FNR == NR { early[$1] = 1; next }
 FNR == 1 { next }
 {

@@ -22,16 +22,20 @@ foreach pin [get_pins -of_objects [get_cells {u_tap.test_mode* u_test_mode_sync.
 }
 repair_design -slew_margin $slew_margin
 read_constraints
-repair_timing -setup -setup_margin $setup_margin
 
-# Repair also pads ends that meet the margin narrowly, with a reserve of
-# its own: on the global routes of run r15 it lifted 3,600 ends that stood
-# between 0 and 24 ps, whatever the margin from 5 to 15 ps. The repair hook
-# in tools/ gives the options that leave these ends alone.
+# The constraints read the platform's wire values again, so the repair hook
+# comes behind them, and the nets are estimated anew with what it sets.
 set hold_repair_options {}
 if {[info exists ::env(REPAIR_HOOK)]} {
   source $::env(REPAIR_HOOK)
 }
+estimate_parasitics -global_routing
+repair_timing -setup -setup_margin $setup_margin
+
+# Repair also pads ends that meet the margin narrowly, with a reserve of
+# its own: on the global routes of run r15 it lifted 3,600 ends that stood
+# between 0 and 24 ps, whatever the margin from 5 to 15 ps. The options of
+# the repair hook leave these ends alone.
 # The kit's delay cells are barred with the other weak cells, but they mend
 # hold with fewer cells than buffers do. Hold repair keeps the setup margin,
 # or it pays for hold with setup slack down to zero (a port buffer sized to
