@@ -196,14 +196,27 @@ for {set pass 0} {$pass < 4} {incr pass} {
 # again with the tree and the taps in place.
 read_constraints
 set_wire_rc -clock -layer $clock_wire_layer
+# The repair hook of tools/ sets the hold repair's options and what the
+# estimates go by.
+set hold_repair_options {}
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
 estimate_parasitics -placement
 report_clock_skew
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair also pads ends that meet the margin narrowly, with a reserve of
+# its own: on the global routes of run r15 it lifted 3,600 ends that stood
+# between 0 and 24 ps, whatever the margin from 5 to 15 ps. The options of
+# the repair hook leave these ends alone.
 # The kit's delay cells are barred with the other weak cells, but they mend
-# hold with fewer cells than buffers do.
+# hold with fewer cells than buffers do. Hold repair keeps the setup margin,
+# or it pays for hold with setup slack down to zero (a port buffer sized to
+# a delay cell took setup from +28.8 to +3.1 ps on the global routes).
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $cts_hold_margin -setup_margin $setup_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 detailed_placement
 check_placement -verbose

@@ -22,12 +22,27 @@ foreach pin [get_pins -of_objects [get_cells {u_tap.test_mode* u_test_mode_sync.
 }
 repair_design -slew_margin $slew_margin
 read_constraints
+
+# The constraints read the platform's wire values again, so the repair hook
+# comes behind them, and the nets are estimated anew with what it sets.
+set hold_repair_options {}
+if {[info exists ::env(REPAIR_HOOK)]} {
+  source $::env(REPAIR_HOOK)
+}
+estimate_parasitics -global_routing
 repair_timing -setup -setup_margin $setup_margin
+
+# Repair also pads ends that meet the margin narrowly, with a reserve of
+# its own: on the global routes of run r15 it lifted 3,600 ends that stood
+# between 0 and 24 ps, whatever the margin from 5 to 15 ps. The options of
+# the repair hook leave these ends alone.
 # The kit's delay cells are barred with the other weak cells, but they mend
-# hold with fewer cells than buffers do.
+# hold with fewer cells than buffers do. Hold repair keeps the setup margin,
+# or it pays for hold with setup slack down to zero (a port buffer sized to
+# a delay cell took setup from +28.8 to +3.1 ps on the global routes).
 set hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $hold_cells
-repair_timing -hold -hold_margin $hold_margin
+repair_timing -hold -hold_margin $route_hold_margin -setup_margin $setup_margin {*}$hold_repair_options
 set_dont_use $hold_cells
 
 # Repair can take a port's buffer out and hang a register on the port
