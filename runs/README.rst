@@ -273,3 +273,14 @@ figures of the last whole run (r13), written by the sign-off command's
      - not applicable
      - not applicable
      - `r20_handoff_models.rst <r20_handoff_models.rst>`_
+   * - r19
+     - 7259cc6 (branch ``hold``; 99ef5f9 adds the early gate taps)
+     - routed, ECO stage timing; no sign-off run
+     - +33.9 (ECO stage, func SS); +42.5 with the taps
+     - 0
+     - +5.2 (ECO stage, every mode, FF); +3.9 with the taps
+     - 27 edges over the adjusted capacity, with free tracks
+     - 0 (router)
+     - 23,464 (before fill)
+     - 143,404 routed (census); 2,821 hold cells
+     - `r19_hold_classes.rst <r19_hold_classes.rst>`_
