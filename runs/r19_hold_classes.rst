@@ -5,9 +5,9 @@ The routed layout of main's release (commit 673e409, with the ECO stage)
 holds 7,791 hold cells by ``make census``, about one for every four
 registers. Run r19 traces them to the ends that they serve, finds why each
 large class has a short early path against its capture clock, and tries
-fixes at those causes on the branch ``hold``. Main's layout is frozen for
-the release, so nothing here goes onto main. The last section says what a
-later release can take.
+fixes at those causes on the branch ``hold``. Tries 1 and 2 were merged
+onto main after the release candidate's run r23 had started, so r23 judges
+the layout before them. The last section says what was taken.
 
 Every try rebuilds from the changed stage with ``make eco PNR_THREADS=4``.
 Its figures are the ECO stage's own table (extraction and timing with
@@ -545,11 +545,11 @@ in any of them.
      - +208.2
      - +4.8, +3.9, +4.8
 
-What a later release can take
------------------------------
+What main takes
+---------------
 
-The hook and the stage order of tries 1 and 2 are the changes to take
-(commits 004017e, 5ea1bfc, 79373ba and 7259cc6). Together they take the
+The hook and the stage order of tries 1 and 2 are on main (commits
+004017e, 5ea1bfc, 79373ba and 7259cc6). Together they take the
 routed hold cells from 7,791 to 2,821 and setup at the slow corner from
 +27.5 to +33.9 ps, while hold at the fast corner falls from +10.0 to
 +5.2 ps, since the ends are now padded to the margin and no further. The
