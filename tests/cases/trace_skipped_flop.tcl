@@ -1,8 +1,8 @@
 # A routed database in which one flop of chain 5 takes its scan input from
 # two places up the chain, as in scan_skipped_flop.tcl. The chain trace of
 # make stil must refuse it, because the skipped flop's scan output then
-# feeds two scan inputs. Run in the layout tool:
-#   TRACE_CASE_DB=OUT.odb laypnr -exit tests/cases/trace_skipped_flop.tcl
+# feeds two scan inputs. The layout tool runs it with TRACE_CASE_DB naming
+# the database to write.
 source flow/settings.tcl
 read_db $stage_dir/9_eco.odb
 set block [ord::get_db_block]
