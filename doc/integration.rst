@@ -331,26 +331,31 @@ at the block's ports is in ``talc_fcap_shift.sdc``. One set of extraction
 rules serves both corners, so both models read the same SPEF.
 
 The models were timed against the routed block in the same port context
-(run r20). Outside the resets they agree within 3.8 ps at both corners,
-and where a model is the optimistic side it is by at most 0.8 ps at the
-header, miss and fill and AXI4-Lite ports, and 3.0 ps at the TAP.
+(``make handoff-check``, run r24). Outside the resets they agree within
+4.2 ps at both corners. A model is the optimistic side by at most 0.9 ps
+at the header-out, miss and fill and AXI4-Lite ports and on header-in
+setup, by 3.4 ps at the TAP, and on header-in hold by 3.7 ps at SS and
+1.9 ps at FF, where the
+block itself has 7.6 ps of slack at FF. The chip should therefore keep
+4 ps of hold margin on the header-in inputs when it times them through
+the fast model.
 
 The reset inputs are the exception. The block bounds ``rst_n`` and
 ``lite_rst_n`` by a max delay of one ``clk`` period (943 ps) from the port
 to their synchronizers, and ``trst_n`` by 10 ns, both ignoring clock
-latency. The routed block meets them with 720 ps of slack at SS and
-831 ps at FF on the ``rst_n`` and ``lite_rst_n`` paths. The models can
+latency. The routed block meets them with 755 ps of slack at SS and
+848 ps at FF on the ``rst_n`` and ``lite_rst_n`` paths. The models can
 express these paths only as recovery checks against the clock pin, with
-the block's clock latency folded in, and then report 361 ps (SS) and
-195 ps (FF) more slack than the block has. The resets are asynchronous and
+the block's clock latency folded in, and then report 362 ps (SS) and
+196 ps (FF) more slack than the block has. The resets are asynchronous and
 are synchronized inside the block, so the chip times its reset network to
 the block's ports by its own rules and does not rely on the models'
 reset arcs.
 
 OpenSTA 3.1.0 reads the hand-off SDC without warnings, but times the TAP's
-inputs 15.5 ps later at SS than the layout tool does with the same files,
-on budgets of 10 ns, and ``clk_lite`` hold 2.8 ps better. The cause is not
-known (run r20).
+inputs 15.5 ps later at SS and 7.4 ps at FF than the layout tool does with
+the same files, on budgets of 10 ns, and ``clk_lite`` hold 1.8 ps better.
+The cause is not known (runs r20 and r24).
 
 The TAP instructions, the MBIST_STATUS layout and the macro order of the
 fail bits are in the Interface document, section TAP, and the scan ports

@@ -9,18 +9,31 @@ against sign-off, and what is known to be missing or weak.
 Status
 ------
 
-@RELEASE_STATUS@
+Release 1.0 is not signed off yet, so it is a candidate. No release run
+of ``make signoff SIGNOFF_ARGS=--release`` has reached a verdict. The
+candidate run r23, from a clean clone of commit 2116ff8, passed 13 checks
+with none failed before it was stopped ahead of its port audits, and main
+has since taken the hold repair of run r19. On main's layout, run r24
+passed every check of the sign-off command that it ran, which were all but
+the four port audits, and the project's own checks pass. The release is
+made when a whole release run from a clean clone of main gives SIGNOFF
+PASS with the own checks passing, and with ``signoff/pending`` empty,
+since a release fails on any open row. The hand-off check still holds
+one.
 
 What the release holds
 ----------------------
 
-The release commit is 2116ff8. Its RTL is the RTL frozen at commit
-8af9560 with one later change, the ``tdo`` flop cleared by ``trst_n``
-(commit 665741f). Since the layout of run r13, the flow has changed in
-two ways: the scan stitch keeps the flops of each clock gate together
-(run r14), and an ECO stage after the route times every mode at both
-corners on sign-off's extraction and repairs what fails (run r18). On the
-release layout the ECO stage found nothing to repair.
+The release is built from main at or after commit 6c03b7c, whose RTL,
+constraints, flow and settings the later commits leave unchanged. Its RTL
+is the RTL frozen at commit 8af9560 with one later change, the ``tdo``
+flop cleared by ``trst_n`` (commit 665741f). Since the layout of run r13
+the flow has changed in three ways: the scan stitch keeps the flops of each
+clock gate together (run r14), an ECO stage after the route times every
+mode at both corners on sign-off's extraction and repairs what fails (run
+r18), and hold repair pads each end up to its margin and no further, on
+estimates that follow the kit's extraction rules (run r19). On main's
+layout the ECO stage found nothing to repair.
 
 ``make handoff`` writes, into ``build/handoff``:
 
@@ -37,39 +50,45 @@ that it has passed, and the Test notes describe the STIL and SVF.
 Figures
 -------
 
-Each figure comes from the release layout, which the flow of commit
-673e409 and of the release commit built to the byte from clean clones
-(runs r18, r20 and r23).
+Each figure comes from run r24 on main's final layout, unless it names
+another run.
 
 .. list-table::
    :header-rows: 1
 
    * - Figure
      - Value
-     - Run
+     - Source
    * - Setup WNS, SS
-     - +27.5 ps (func and mbist)
-     - sign-off slack check, record run on the release layout; ECO
-       stage of r23
+     - +33.9 ps (func and mbist)
+     - sign-off slack check
    * - Hold WNS, FF
-     - +9.8 ps (shift)
-     - the same
+     - +5.2 ps (every mode)
+     - sign-off slack check
    * - Placed cells, fill and decap aside
-     - 147,772, with 7,791 hold delay cells
-     - ``make census``, r23's build
+     - 143,404, with 2,821 hold delay cells
+     - ``make census``
    * - Synthesized cells
      - 117,433, 33,484 of them registers
-     - synthesis of r23
-   * - Cell area
-     - 23,786.1 um2 on a core of 81,499.7 um2
-     - sign-off placement check (``runs/signoff.csv``)
+     - synthesis
    * - Scan
      - 16 chains of 2,089 to 2,090 flops, 17 of 17 from the STIL
-     - own checks of r23
+     - own checks
    * - March C-
      - 240 of 240 from the SVF
-     - own checks of r23
-@RELEASE_FIGURES@
+     - own checks
+   * - Static IR drop at the workload's power
+     - 1.89% VDD, 1.63% VSS (limit 2.4%)
+     - sign-off ir check
+   * - Power at the workload
+     - 79.12 mW at TT (estimate)
+     - sign-off power check
+   * - Throughput, hit latency
+     - 530.2 Mpps, 20 cycles
+     - sign-off bench
+   * - Port budgets and clock skew
+     - not judged on this layout
+     - last passed in r13, on r12's layout
 
 Known limitations
 -----------------
@@ -84,27 +103,28 @@ Known limitations
   a tester's tools or an outside parser.
 - The BIST runs one data background and gives one pass or fail bit a
   macro, with no failing address, repair or retention test.
-- The timing models give the reset inputs 361 ps (SS) and 195 ps (FF)
+- The timing models give the reset inputs 362 ps (SS) and 196 ps (FF)
   more slack than the block's own max-delay bound, since they can
-  express those paths only as recovery checks (run r20).
+  express those paths only as recovery checks, and header-in hold 3.7 ps
+  (SS) and 1.9 ps (FF) more than the block has (run r24).
 - The LEF abstract is not checked by a tool of its own.
-- The placed count is 147,772 cells. The requirements' 50,000 was an
+- The placed count is 143,404 cells. The requirements' 50,000 was an
   estimate made before trial synthesis, and the Specification plans about
   140,000 from it (section Budgets).
 
 Listed weaknesses
 -----------------
 
-- The hand-off check fails on 11 differences: OpenSTA 3.1.0 times the
-  TAP's inputs up to 15.5 ps later and ``clk_lite`` hold 2.8 ps better
-  than the layout tool with the same files, for a cause not found, and in
-  shift mode at FF the hand-off SDC gives the one-corner figure of 8.6 ps
-  where the project's constraints with both corners loaded give 10.0 ps
-  (run r20).
-- Of the 7,791 hold delay cells, those on D pins between two clock
-  gates' branches (3,525 of 7,344 traced) mostly sit on pins that would
-  meet hold without them at sign-off's parasitics. One attempt with lower
-  repair margins gave more cells, not fewer (runs r18, r19).
+- The hand-off check fails on 9 differences of the second timer: OpenSTA
+  3.1.0 times the TAP's inputs up to 15.5 ps later and ``clk_lite`` hold
+  1.8 ps better than the layout tool with the same files, for a cause not
+  found (run r24). It stands in ``signoff/pending``.
+- Of the 2,821 hold delay cells, the input-port class is needed by the
+  port budgets, and the cells between two clock gates' branches and on
+  scan hops are nearly all placed for the route stage's 12 ps margin. A
+  hand-placed earlier clock for the header entry gates takes 118 more
+  cells out but lowers shift hold at FF to +3.9 ps, and stays on its
+  branch (run r19).
 - The ECO stage's repair branch has not run on a layout with a failing
   mode, since the release layout has none.
 - The design review's row 2 names four ready inputs, and only

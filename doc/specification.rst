@@ -756,8 +756,11 @@ applies to the synthesized netlist with a factor of 1.5 (Design review,
 row 10). The hold cells are held down by the scan order: each chain takes
 the flops of one clock gate together, since a shift hop between two gates'
 branches has no common clock path below the gates and took a hold cell two
-times in three in run r12, against one time in forty within one gate. The
-measured count by kind, from the signed-off layout, stands in the README.
+times in three in run r12, against one time in forty within one gate. Hold
+repair pads each end up to its margin and no further, on estimates that
+follow the kit's extraction rules, which took the routed hold cells from
+7,791 to 2,821 (run r19). The measured count by kind, from the final
+layout, stands in the README.
 
 Timing per stage
 ~~~~~~~~~~~~~~~~

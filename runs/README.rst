@@ -8,8 +8,9 @@ macros (20,269 um2). From r04 on, timing is the sign-off command's, with
 extracted parasitics, where the row says so. Each row's record gives the
 cause, the fix and the figures before and after. The pictures are made by
 ``make picture`` and scaled down. ``signoff.csv`` holds the headline
-figures of the last whole run (r13), written by the sign-off command's
-``--record`` option and committed as written.
+figures that the sign-off command's ``--record`` option wrote, committed
+as written: those of run r24's checks, and the port audits' figures of
+the last whole run (r13), which r24 left out.
 
 .. list-table::
    :header-rows: 1
@@ -284,3 +285,30 @@ figures of the last whole run (r13), written by the sign-off command's
      - 23,464 (before fill)
      - 143,404 routed (census); 2,821 hold cells
      - `r19_hold_classes.rst <r19_hold_classes.rst>`_
+   * - r23
+     - 2116ff8 (first attempt 673e409)
+     - release candidate from clean clones: 13 sign-off checks passed and
+       none failed; stopped 1 h 6 min in, ahead of the port audits; own
+       checks pass (first attempt)
+     - +27.5 (sign-off slack, func SS, ``--only`` record run)
+     - 0
+     - +9.8 (sign-off slack, shift FF, ``--only`` record run)
+     - 0
+     - 0 (router)
+     - 23,786
+     - 147,772 placed (census)
+     - `r23_release_candidate.rst <r23_release_candidate.rst>`_
+   * - r24
+     - 6c03b7c
+     - GDS and hand-off views; sign-off without the four port audits:
+       25 checks pass, none fail, five not
+       applicable (SIGNOFF PARTIAL); own checks pass
+     - +33.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, every mode, FF)
+     - 0
+     - 0 (router); routing check passes; DRC passes (88,094 markers in
+       stock-block rules, 173 windows)
+     - 23,464
+     - 143,404 placed (census)
+     - `r24_main_hold_repair.rst <r24_main_hold_repair.rst>`_
