@@ -14,7 +14,7 @@ netlist are the final layout, from which the GDS, the hand-off views, the
 STIL and SVF and the project's own checks are made.
 
 We time the stage on its own extraction because the router's extraction
-and its copy of the port budget helper differ from sign-off's. In run r15
+and its copy of the port budget procedure differ from sign-off's. In run r15
 the route stage reported +14.9 ps of hold, and sign-off later reads
 +9.8 ps on the same layout. The stage's figures equal sign-off's.
 
