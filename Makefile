@@ -196,7 +196,9 @@ check_fields = $(subst _, ,$(notdir $(basename $@)))
 handoff-check: $(foreach run,$(CHECK_RUNS),$(CHECK_HANDOFF_DIR)/$(run).tsv) flow/handoff_report.tcl
 	tclsh flow/handoff_report.tcl $(CHECK_HANDOFF_DIR) "$(HANDOFF_MODES)" "flow sta" $(HANDOFF_SDCS)
 
-$(CHECK_HANDOFF_DIR)/stamp: $(HANDOFF_VIEWS) flow/handoff_check.tcl
+export TIMER_HOOK := tools/timer.tcl
+
+$(CHECK_HANDOFF_DIR)/stamp: $(HANDOFF_VIEWS) flow/handoff_check.tcl $(TIMER_HOOK)
 	@mkdir -p $(@D)
 	touch $@
 

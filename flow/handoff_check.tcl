@@ -104,6 +104,13 @@ if {$step eq "model"} {
   }
 }
 
+# TIMER
+# The sessions that sta is held against, directly or through the project's
+# constraints, take the timer settings that sta has.
+if {$step in {project handoff} && ![info exists ::env(CHECK_STA)]} {
+  source $::env(TIMER_HOOK)
+}
+
 # CONSTRAINTS
 # Warnings between the two marks fail the check.
 switch $step {
