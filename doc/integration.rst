@@ -352,10 +352,17 @@ are synchronized inside the block, so the chip times its reset network to
 the block's ports by its own rules and does not rely on the models'
 reset arcs.
 
-OpenSTA 3.1.0 reads the hand-off SDC without warnings, but times the TAP's
-inputs 15.5 ps later at SS and 7.4 ps at FF than the layout tool does with
-the same files, on budgets of 10 ns, and ``clk_lite`` hold 1.8 ps better.
-The cause is not known (runs r20 and r24).
+OpenSTA 3.1.0 reads the hand-off SDC without warnings and, on the
+hand-off netlist and SPEF, gives every path group of every mode and corner
+within 0.3 ps of the layout tool (run r25). That holds with the layout
+tool timing the inputs of a gate that carry one signal one by one, as
+OpenSTA does. By default the layout tool times them as switching
+together, which made the TAP's inputs 15.5 ps (SS) and 7.4 ps (FF) later
+and ``clk_lite`` hold 1.8 ps worse than in OpenSTA (run r24), on
+``OA332x1`` and ``OA33x2`` gates that take one net on several inputs. The
+block's flow and the timing models use that default, which is the
+pessimistic side, so a chip that times the block in OpenSTA sees the same
+or slightly more slack.
 
 The TAP instructions, the MBIST_STATUS layout and the macro order of the
 fail bits are in the Interface document, section TAP, and the scan ports

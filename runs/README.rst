@@ -312,3 +312,16 @@ the last whole run (r13), which r24 left out.
      - 23,464
      - 143,404 placed (census)
      - `r24_main_hold_repair.rst <r24_main_hold_repair.rst>`_
+   * - r25
+     - 4ae4e24
+     - hand-off check on r24's views, with the timer hook: passes
+       (OpenSTA within 0.3 ps of the layout tool); bad views fail
+       with 36 faults
+     - +35.8 (hand-off SDC, func SS)
+     - 0
+     - +7.1 (hand-off SDC, func FF)
+     - not run
+     - not run
+     - 23,464 (r24's layout)
+     - 143,404 placed (r24's layout)
+     - `r25_handoff_timer.rst <r25_handoff_timer.rst>`_
