@@ -325,3 +325,16 @@ the last whole run (r13), which r24 left out.
      - 23,464 (r24's layout)
      - 143,404 placed (r24's layout)
      - `r25_handoff_timer.rst <r25_handoff_timer.rst>`_
+   * - r26
+     - ab4207a
+     - release try from a clean clone: flow repeats r24, 23 sign-off
+       checks pass and none fail; port audits and faults cut off by the
+       session's end, no verdict
+     - +33.9 (ECO stage, SS)
+     - 0
+     - +5.2 (ECO stage, FF)
+     - 0
+     - 0 (drc check passed)
+     - 23,464 (r24's layout)
+     - 143,404 placed
+     - `r26_release_try.rst <r26_release_try.rst>`_
