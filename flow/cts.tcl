@@ -191,6 +191,78 @@ for {set pass 0} {$pass < 4} {incr pass} {
   if {$worst < $macro_tap_window} break
 }
 
+# PORT REGISTERS
+# Sign-off holds the clock arrival at each register of a clk port to within
+# 5% of the period of the mean over all of them, since the port budgets are
+# set against that mean. The tree builder left four header-in registers on a
+# late leaf, 50 ps after the mean (run r27). A port register more than
+# $port_register_lag after the mean moves to the nearest net of the ungated
+# tree that arrives near the mean.
+set port_inputs {}
+set port_outputs {}
+foreach pattern $clk_port_patterns {
+  foreach port [get_ports $pattern] {
+    if {[get_property $port direction] eq "input"} {
+      lappend port_inputs $port
+    } else {
+      lappend port_outputs $port
+    }
+  }
+}
+set port_cells [concat \
+  [all_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
+  [all_fanin -to $port_outputs -startpoints_only -only_cells -flat]]
+
+set port_clock_pins {}
+foreach cell [lsort -unique $port_cells] {
+  set inst [sta::sta_to_db_inst $cell]
+  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
+  lappend port_clock_pins [get_pins [get_full_name $cell]/CLK]
+}
+proc mean_arrival {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  expr {$total / [llength $pins]}
+}
+set port_mean [mean_arrival $port_clock_pins]
+
+set ungated {}
+set candidates {}
+foreach net [tree_nets_of clk] {
+  dict set ungated [$net getName] 1
+  set driver [driver_of $net]
+  if {$driver eq "" || [string match macro_clock_* [[$driver getInst] getName]]} continue
+  lassign [[$driver getInst] getLocation] x y
+  lappend candidates [list $net [arrival_of $net] $x $y]
+}
+
+set moved 0
+foreach pin $port_clock_pins {
+  set arrival [get_property $pin arrival_max_rise]
+  if {$arrival - $port_mean <= $port_register_lag} continue
+  set iterm [sta::sta_to_db_pin $pin]
+  if {![dict exists $ungated [[$iterm getNet] getName]]} continue
+  lassign [[$iterm getInst] getLocation] x y
+  set tap [nearest_tap $candidates $port_mean $x $y]
+  if {$tap eq ""} {
+    error "no net of clk near [format %.0f $port_mean] ps for [get_full_name $pin]"
+  }
+  puts [format "port register %s at %.1f ps, mean %.1f ps, moves to %s" \
+    [get_full_name $pin] $arrival $port_mean [$tap getName]]
+  $iterm disconnect
+  $iterm connect $tap
+  incr moved
+}
+estimate_parasitics -placement
+set latest 0.0
+foreach pin $port_clock_pins {
+  set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+}
+puts [format "%d port registers moved; %d port registers, mean %.1f ps, latest %.1f ps" \
+  $moved [llength $port_clock_pins] [mean_arrival $port_clock_pins] $latest]
+
 # REPAIR
 # Port budgets now follow the mean clock arrival, so the constraints are read
 # again with the tree and the taps in place.

@@ -109,6 +109,8 @@ set macro_clock_buffer BUFx4_ASAP7_75t_R
 set macro_clock_lead 40
 set macro_buffer_delay 25
 set macro_tap_window 20
+set clk_port_patterns {hdr_in_* hdr_out_* miss_req_* fill_*}
+set port_register_lag 25
 set setup_margin 10
 # Hold is padded for sign-off on the global routes alone. In run r15
 # sign-off's extraction read hold at most 11.5 ps worse than the
