@@ -210,14 +210,24 @@ foreach pattern $clk_port_patterns {
   }
 }
 set port_cells [concat \
-  [all_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
-  [all_fanin -to $port_outputs -startpoints_only -only_cells -flat]]
+  [get_fanout -from $port_inputs -endpoints_only -only_cells -flat] \
+  [get_fanin -to $port_outputs -startpoints_only -only_cells -flat]]
 
+set clk_register_pins {}
+foreach pin [all_registers -clock clk -clock_pins] {
+  dict set clk_register_pins [get_full_name $pin] 1
+}
 set port_clock_pins {}
-foreach cell [lsort -unique $port_cells] {
-  set inst [sta::sta_to_db_inst $cell]
-  if {[[$inst getMaster] isBlock] || [$inst findITerm CLK] eq "NULL"} continue
-  lappend port_clock_pins [get_pins [get_full_name $cell]/CLK]
+set seen {}
+foreach cell $port_cells {
+  if {[get_full_name $cell] eq "" || [dict exists $seen [get_full_name $cell]]} continue
+  dict set seen [get_full_name $cell] 1
+  set iterm [[sta::sta_to_db_inst $cell] findITerm CLK]
+  if {$iterm eq "NULL"} continue
+  set pin [sta::db_to_sta_pin $iterm]
+  if {[dict exists $clk_register_pins [get_full_name $pin]]} {
+    lappend port_clock_pins $pin
+  }
 }
 proc mean_arrival {pins} {
   set total 0.0
