@@ -661,6 +661,17 @@ In run r04 the macro clocks end at 336 to 447 ps against the goal of
 364 ps, and not every macro settled within the 20 ps window of the pick.
 Still, no hold cell of the routed layout sits in front of a macro input.
 
+The port budgets are set against the mean clock arrival at the registers
+of the ports, and the specification holds each of them within 5% of the
+period (47.15 ps) of that mean. The tree builder balances the tree as a
+whole, so a leaf can end late. In run r27 four header-in registers on one
+leaf were 49.8 ps after the mean at the slow corner. After the tree is
+built, a port register of ``clk`` more than 25 ps after the mean therefore
+moves to the nearest ungated tree net that arrives near the mean. In run
+r28 five registers moved, the four of r27 to a nearby net one level above
+the leaves, and the latest port register came within 29 ps of the mean
+(placement estimate).
+
 Power grid
 ~~~~~~~~~~
 

@@ -338,3 +338,17 @@ the last whole run (r13), which r24 left out.
      - 23,464 (r24's layout)
      - 143,404 placed
      - `r26_release_try.rst <r26_release_try.rst>`_
+   * - r27
+     - cddf458
+     - release run from a clean clone: SIGNOFF FAIL, 28 checks pass,
+       clocks fail (port skew of ``clk`` 49.8 ps against 47.15 ps, four
+       header-in registers) and record fails (198 excepted endpoints
+       against r13's 192); own checks pass
+     - +33.9 (sign-off, func SS)
+     - 0
+     - +5.2 (sign-off, every mode, FF)
+     - 0
+     - 0 (router); DRC passes
+     - 23,464
+     - 143,404 placed (r24's layout)
+     - `r27_release_run.rst <r27_release_run.rst>`_
