@@ -9,8 +9,7 @@ extracted parasitics, where the row says so. Each row's record gives the
 cause, the fix and the figures before and after. The pictures are made by
 ``make picture`` and scaled down. ``signoff.csv`` holds the headline
 figures that the sign-off command's ``--record`` option wrote, committed
-as written: those of run r24's checks, and the port audits' figures of
-the last whole run (r13), which r24 left out.
+as written: those of the whole run r28.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +351,16 @@ the last whole run (r13), which r24 left out.
      - 23,464
      - 143,404 placed (r24's layout)
      - `r27_release_run.rst <r27_release_run.rst>`_
+   * - r28
+     - 79c36d3
+     - whole sign-off with ``--record`` from a clean clone, port registers
+       moved on the clock tree: SIGNOFF PASS, 29 checks pass, five not
+       applicable; port skew 26.2 ps; own checks and hand-off check pass
+     - +26.3 (sign-off, func SS)
+     - 0
+     - +6.1 (sign-off, every mode, FF)
+     - 0
+     - 0 (router); DRC passes (86,794 markers in stock-block rules)
+     - 23,486
+     - 143,290 placed (census)
+     - `r28_port_skew.rst <r28_port_skew.rst>`_
