@@ -127,8 +127,10 @@ The port skew of ``clk`` at SS is now 26.2 ps against the specification's
 ``u_hdr_rx.ready_q``, one of the moved registers, now on a net one level
 above the leaves. The record check does not apply to a ``--record`` run.
 It wrote the run's 15 figures into ``runs/signoff.csv``, committed as
-written, with 198 excepted endpoints. The faults check caught all six
-faults, as in r27.
+written, with 198 excepted endpoints. The faults check caught its four
+design review faults. The two faults that need a layout (the skipped
+chain flop and the blind BIST compare) are planted only in a release run,
+and were caught in r27.
 
 Own checks
 ----------
