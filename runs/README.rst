@@ -358,7 +358,7 @@ as written: those of the whole run r28.
        applicable; port skew 26.2 ps; own checks and hand-off check pass
      - +26.3 (sign-off, func SS)
      - 0
-     - +6.1 (sign-off, every mode, FF)
+     - +6.2 (sign-off, every mode, FF)
      - 0
      - 0 (router); DRC passes (86,794 markers in stock-block rules)
      - 23,486

@@ -173,7 +173,7 @@ Before and after
      - +26.3 ps
    * - Hold WNS, FF (every mode)
      - +5.2 ps
-     - +6.1 ps
+     - +6.2 ps (6.15)
    * - Clock slew, TT
      - 26.1 ps
      - 32.6 ps
