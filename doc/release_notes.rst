@@ -9,31 +9,34 @@ against sign-off, and what is known to be missing or weak.
 Status
 ------
 
-Release 1.0 is not signed off yet, so it is a candidate. No release run
-of ``make signoff SIGNOFF_ARGS=--release`` has reached a verdict. The
-candidate run r23, from a clean clone of commit 2116ff8, passed 13 checks
-with none failed before it was stopped ahead of its port audits, and main
-has since taken the hold repair of run r19. On main's layout, run r24
-passed every check of the sign-off command that it ran, which were all but
-the four port audits, and the project's own checks pass. The release is
-made when a whole release run from a clean clone of main gives SIGNOFF
-PASS with the own checks passing, and with ``signoff/pending`` empty,
-since a release fails on any open row. The list is empty since the
-hand-off check passes (run r25).
+Release 1.0 is not made yet, so these notes describe a candidate. The
+release run r27, ``make signoff SIGNOFF_ARGS=--release`` from a clean
+clone of commit cddf458, reached a verdict for the first time: SIGNOFF
+FAIL, with 28 checks and the own checks passing. The port skew of ``clk``
+at SS was 49.8 ps against the specification's 47.15 ps on four header-in
+registers, and the record's count of excepted endpoints (198) differed
+from the one that ``runs/signoff.csv`` held from run r13 (192). The clock
+tree now moves port registers that arrive late (commits 4c03c18 and
+79c36d3), and run r28, ``make signoff SIGNOFF_ARGS=--record`` from a
+clean clone of commit 79c36d3, gave SIGNOFF PASS with the own checks
+passing, the port audits included. The release is made when a release
+run from a clean clone of main gives SIGNOFF PASS with the own checks
+passing and ``signoff/pending`` empty.
 
 What the release holds
 ----------------------
 
-The release is built from main at or after commit 6c03b7c, whose RTL,
+The release is built from main at or after commit 79c36d3, whose RTL,
 constraints, flow and settings the later commits leave unchanged. Its RTL
 is the RTL frozen at commit 8af9560 with one later change, the ``tdo``
 flop cleared by ``trst_n`` (commit 665741f). Since the layout of run r13
 the flow has changed in three ways: the scan stitch keeps the flops of each
 clock gate together (run r14), an ECO stage after the route times every
 mode at both corners on sign-off's extraction and repairs what fails (run
-r18), and hold repair pads each end up to its margin and no further, on
-estimates that follow the kit's extraction rules (run r19). On main's
-layout the ECO stage found nothing to repair.
+r18), hold repair pads each end up to its margin and no further, on
+estimates that follow the kit's extraction rules (run r19), and the clock
+tree moves port registers that arrive late to an earlier net (run r28).
+On main's layout the ECO stage found nothing to repair.
 
 ``make handoff`` writes, into ``build/handoff``:
 
@@ -50,7 +53,7 @@ that it has passed, and the Test notes describe the STIL and SVF.
 Figures
 -------
 
-Each figure comes from run r24 on main's final layout, unless it names
+Each figure comes from run r28 on main's final layout, unless it names
 another run.
 
 .. list-table::
@@ -60,13 +63,13 @@ another run.
      - Value
      - Source
    * - Setup WNS, SS
-     - +33.9 ps (func and mbist)
+     - +26.3 ps (func and mbist)
      - sign-off slack check
    * - Hold WNS, FF
-     - +5.2 ps (every mode)
+     - +6.2 ps (every mode)
      - sign-off slack check
    * - Placed cells, fill and decap aside
-     - 143,404, with 2,821 hold delay cells
+     - 143,290, with 2,850 hold delay cells
      - ``make census``
    * - Synthesized cells
      - 117,433, 33,484 of them registers
@@ -78,17 +81,18 @@ another run.
      - 240 of 240 from the SVF
      - own checks
    * - Static IR drop at the workload's power
-     - 1.89% VDD, 1.63% VSS (limit 2.4%)
+     - 2.07% VDD, 1.76% VSS (limit 2.4%)
      - sign-off ir check
    * - Power at the workload
-     - 79.12 mW at TT (estimate)
+     - 79.08 mW at TT (estimate)
      - sign-off power check
    * - Throughput, hit latency
      - 530.2 Mpps, 20 cycles
      - sign-off bench
    * - Port budgets and clock skew
-     - not judged on this layout
-     - last passed in r13, on r12's layout
+     - every port within its budget, port skew of ``clk`` 26.2 ps at SS
+       (limit 47.15 ps)
+     - sign-off clocks, sdc, constrained and exceptions checks
 
 Known limitations
 -----------------
@@ -103,12 +107,13 @@ Known limitations
   a tester's tools or an outside parser.
 - The BIST runs one data background and gives one pass or fail bit a
   macro, with no failing address, repair or retention test.
-- The timing models give the reset inputs 362 ps (SS) and 196 ps (FF)
+- The timing models give the reset inputs 363 ps (SS) and 197 ps (FF)
   more slack than the block's own max-delay bound, since they can
-  express those paths only as recovery checks, and header-in hold 3.7 ps
-  (SS) and 1.9 ps (FF) more than the block has (run r24).
+  express those paths only as recovery checks, and header-in hold 1.8 ps
+  (SS) and 1.3 ps (FF) more than the block has (run r28's views; 3.7 and
+  1.9 ps on r24's).
 - The LEF abstract is not checked by a tool of its own.
-- The placed count is 143,404 cells. The requirements' 50,000 was an
+- The placed count is 143,290 cells. The requirements' 50,000 was an
   estimate made before trial synthesis, and the Specification plans about
   140,000 from it (section Budgets).
 
@@ -120,12 +125,12 @@ Listed weaknesses
   off. With its default, which the flow and the timing models use, the
   layout tool reads the TAP's inputs up to 15.5 ps and ``clk_lite`` hold
   1.8 ps more pessimistically than OpenSTA (runs r24 and r25).
-- Of the 2,821 hold delay cells, the input-port class is needed by the
-  port budgets, and the cells between two clock gates' branches and on
-  scan hops are nearly all placed for the route stage's 12 ps margin. A
-  hand-placed earlier clock for the header entry gates takes 118 more
-  cells out but lowers shift hold at FF to +3.9 ps, and stays on its
-  branch (run r19).
+- Of the 2,850 hold delay cells of run r28 (2,821 in r24), the input-port
+  class is needed by the port budgets, and the cells between two clock
+  gates' branches and on scan hops are nearly all placed for the route
+  stage's 12 ps margin. A hand-placed earlier clock for the header entry
+  gates takes 118 more cells out but lowers shift hold at FF to +3.9 ps,
+  and stays on its branch (run r19).
 - The ECO stage's repair branch has not run on a layout with a failing
   mode, since the release layout has none.
 - The design review's row 2 names four ready inputs, and only
@@ -135,3 +140,6 @@ Listed weaknesses
 - The inverters behind the registers (14,115 placed) stay. Folding them
   into their readers in synthesis cost 16 ps of setup and more routed
   cells (run r17).
+- The port register move of run r28 took the setup WNS from +33.9 to
+  +26.3 ps and the clock slew at TT from 26.1 to 32.6 ps. The worst setup
+  path after the move was not traced.
