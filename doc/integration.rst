@@ -245,7 +245,8 @@ Hand-off views
 
 ``make handoff`` writes every view from the final layout, the checkpoint
 of the ECO stage, into ``build/handoff``. Release 1.0's views come from
-the release run's build (run r23).
+the build of its release run, which is not made yet. The last views
+checked are those of run r28 on main's layout.
 
 .. list-table::
    :header-rows: 1
@@ -331,7 +332,10 @@ at the block's ports is in ``talc_fcap_shift.sdc``. One set of extraction
 rules serves both corners, so both models read the same SPEF.
 
 The models were timed against the routed block in the same port context
-(``make handoff-check``, run r24). Outside the resets they agree within
+(``make handoff-check``, run r24, and again on the views of run r28,
+where they agree within 3.8 ps outside the resets and header-in hold is
+1.8 ps (SS) and 1.3 ps (FF) on the optimistic side). The figures below are
+r24's. Outside the resets they agree within
 4.2 ps at both corners. A model is the optimistic side by at most 0.9 ps
 at the header-out, miss and fill and AXI4-Lite ports and on header-in
 setup, by 3.4 ps at the TAP, and on header-in hold by 3.7 ps at SS and
