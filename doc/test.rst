@@ -10,8 +10,9 @@ black box to scan.
 
 The figures below name the run that made them. Chain figures come from
 the layout of run r15 (commit 665741f), whose chain file is
-``build/flow/scan_chains.tsv`` of that run. The release layout (run r23)
-has the same chain counts and lengths, with the same cell census.
+``build/flow/scan_chains.tsv`` of that run. Main's signed-off layout (run
+r28) has the same chain counts and lengths (16 chains of 2,089 to 2,090
+flops, 3 lockup latches).
 
 Scan chains
 -----------
