@@ -2,8 +2,10 @@
 module csr_axil (
   input  logic         clk_lite,
   input  logic         lite_rst_n,
+  input  logic         lite_fast_n,      // lite reset copy that falls at once
   input  logic         clk,
   input  logic         rst_n,
+  input  logic         main_fast_n,      // main reset copy that falls at once
 
   input  logic         s_axil_awvalid,
   output logic         s_axil_awready,

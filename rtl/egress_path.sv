@@ -8,6 +8,7 @@ module egress_path #(
 ) (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_ports_n,
   input  logic          phase_a,
   input  logic          send_enable,
   input  logic          head_valid,
@@ -216,6 +217,7 @@ module egress_path #(
   hdr_tx u_tx (
     .clk            (clk),
     .rst_n          (rst_n),
+    .rst_ports_n    (rst_ports_n),
     .in_valid       (csum_valid),
     .in_window      (csum_window),
     .in_pair_a      (csum_pair_a),

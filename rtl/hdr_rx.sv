@@ -2,7 +2,7 @@
 module hdr_rx (
   input  logic          clk,
   input  logic          rst_n,
-  input  logic          rst_ports_n,    // copy of rst_n for the ready output alone
+  input  logic          rst_ports_n,    // falls as soon as rst_n is asserted
   input  logic          phase_a,
   input  logic          ports_open,
   input  logic          scan_en,

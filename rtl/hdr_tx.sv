@@ -2,6 +2,7 @@
 module hdr_tx (
   input  logic          clk,
   input  logic          rst_n,
+  input  logic          rst_ports_n,    // falls as soon as rst_n is asserted
   input  logic          in_valid,
   input  logic [1023:0] in_window,
   input  logic [31:0]   in_pair_a,
@@ -60,14 +61,14 @@ module hdr_tx (
       beat1_due <= '0;
       ev_pkt_out <= 1'b0;
     end else begin
-      out_valid <= load_packet | load_beat1 | (out_valid & ~hdr_out_tready);
+      out_valid <= rst_ports_n & (load_packet | load_beat1 | (out_valid & ~hdr_out_tready));
       if (load_beat1) begin
         hdr_out_tlast <= 1'b1;
       end else if (load_packet) begin
         hdr_out_tlast <= 1'b0;
       end
       buffer_valid <= buffer_valid ? ~load_packet : in_valid;
-      beat1_due <= {4{load_packet | (out_valid & ~hdr_out_tlast & ~hdr_out_tready)}};
+      beat1_due <= {4{rst_ports_n & (load_packet | (out_valid & ~hdr_out_tlast & ~hdr_out_tready))}};
       ev_pkt_out <= out_valid & hdr_out_tlast & hdr_out_tready;
     end
   end
@@ -79,7 +80,7 @@ module hdr_tx (
     end
   end
 
-  assign hdr_out_tvalid = out_valid & rst_n;
+  assign hdr_out_tvalid = out_valid;
 
   // PACKET BUFFER
   logic          buffer_clk;

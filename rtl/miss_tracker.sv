@@ -2,7 +2,7 @@
 module miss_tracker (
   input  logic         clk,
   input  logic         rst_n,
-  input  logic         rst_ports_n,    // copy of rst_n for the ready output alone
+  input  logic         rst_ports_n,    // falls as soon as rst_n is asserted
   input  logic         phase_a,
   input  logic         ports_open,
   input  logic         scan_en,
@@ -447,7 +447,7 @@ module miss_tracker (
   assign request_sent = miss_req_valid & miss_req_ready;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n || !rst_ports_n) begin
       miss_req_valid <= 1'b0;
     end else if (request_load) begin
       miss_req_valid <= |waiting;

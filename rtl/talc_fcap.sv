@@ -59,30 +59,28 @@ module talc_fcap
 );
 
   // RESETS AND PHASE
+  // rst_main_n and rst_lite_n reach every flop at one clock edge. The fast
+  // copies fall as soon as a reset input is asserted and reach only the
+  // ready outputs, the output valid flops and the register responses, each
+  // a single bit.
   logic rst_main_n;
   logic rst_ports_n;
   logic rst_lite_n;
+  logic rst_lite_ports_n;
   logic phase_a;
 
   reset_sync u_rst_main (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (rst_main_n)
-  );
-
-  // A second synchronizer of rst_n gates the ready and valid outputs only.
-  // The main one drives the reset tree of every flop, which is too slow for
-  // a port.
-  reset_sync u_rst_ports (
-    .clk       (clk),
-    .rst_in_n  (rst_n),
-    .rst_out_n (rst_ports_n)
+    .clk        (clk),
+    .rst_in_n   (rst_n),
+    .rst_out_n  (rst_main_n),
+    .rst_fast_n (rst_ports_n)
   );
 
   reset_sync u_rst_lite (
-    .clk       (clk_lite),
-    .rst_in_n  (lite_rst_n),
-    .rst_out_n (rst_lite_n)
+    .clk        (clk_lite),
+    .rst_in_n   (lite_rst_n),
+    .rst_out_n  (rst_lite_n),
+    .rst_fast_n (rst_lite_ports_n)
   );
 
   // Every macro group keeps this two-cycle schedule from reset on.
@@ -138,8 +136,10 @@ module talc_fcap
   csr_axil u_csr (
     .clk_lite       (clk_lite),
     .lite_rst_n     (rst_lite_n),
+    .lite_fast_n    (rst_lite_ports_n),
     .clk            (clk),
     .rst_n          (rst_main_n),
+    .main_fast_n    (rst_ports_n),
     .s_axil_awvalid (s_axil_awvalid),
     .s_axil_awready (s_axil_awready),
     .s_axil_awaddr  (s_axil_awaddr),
@@ -438,6 +438,7 @@ module talc_fcap
   ) u_egress (
     .clk            (clk),
     .rst_n          (rst_main_n),
+    .rst_ports_n    (rst_ports_n),
     .phase_a        (phase_a),
     .send_enable    (ports_open),
     .head_valid     (head_valid),
