@@ -209,12 +209,14 @@ cached flow can outlive a change in the flow-table manager.
 - Write ``CTRL`` with EPOCH_ADVANCE (bit 2) at a steady interval, and read
   ``EPOCH`` to know the current value.
 - To keep flows for ``N`` epochs, write ``LEASE`` = ``EPOCH`` - ``N`` once
-  ``EPOCH`` is at least ``N``. A flow installed more than ``N`` advances
+  that is above the current lease. A flow installed more than ``N`` advances
   ago then misses and is fetched again from the flow-table manager.
 - To expire every cached flow at once, advance the epoch and write
   ``LEASE`` with the new value.
 - Keep ``LEASE`` at most ``EPOCH``. A larger lease expires each flow as it
   is installed, and every packet then misses.
+- Never lower ``LEASE`` before a FLUSH: a lower lease makes expired lines
+  hit again.
 - On the wrap from 0xFFFF to 0, the block clears the valid bits and the
   lease by itself. Every flow misses once, and firmware counts ``N`` again
   from 0 before it raises the lease.
@@ -236,7 +238,7 @@ content. After the test:
 
 #. Return the TAP to Test-Logic-Reset, by ``trst_n`` or five ``tck`` edges
    with ``tms`` = 1.
-#. Assert and release ``rst_n``.
+#. Assert and release ``rst_n``, and after a scan test ``lite_rst_n`` too.
 #. Reload every record of the action store.
 #. Write ``CTRL.ENABLE``.
 

@@ -216,9 +216,9 @@ Clocks and resets
 drives the two edges together. ``tck`` has no relation to either.
 
 Each reset input may be asserted at any time, without a clock. Its domain
-leaves reset at the second rising edge of its clock after the input is
+leaves reset at the fourth rising edge of its clock after the input is
 released. In this document a domain is *in reset* from the assertion until
-that edge.
+that edge, and out of reset from that edge on.
 
 - While the main domain is in reset, ``hdr_in_tready`` and ``fill_ready``
   are 0, and ``hdr_out_tvalid`` and ``miss_req_valid`` are 0 from the
@@ -261,7 +261,7 @@ The key is ``hdr_in_tuser[319:0]``, key byte ``j`` being
 the main domain is out of reset and the block has room. A beat is taken at
 each rising edge of ``clk`` at which ``hdr_in_tvalid`` and
 ``hdr_in_tready`` are both 1. At full rate the port takes a beat in every
-cycle.
+cycle. How many beats the input stage takes beyond the 64 slots is free.
 
 Framing follows ``hdr_in_tlast`` alone, so that it recovers after a reset
 of either side:
@@ -288,7 +288,8 @@ are back to back whenever ``hdr_out_tready`` is 1. The only exception is a
 main reset, which can cut a packet after beat 0 (see Requests that meet).
 
 New packets are released only while the ports are open. A packet already
-released when the ports close is sent.
+released when the ports close is sent. While packets wait, a cycle with
+``hdr_out_tready`` high may pass without a beat.
 
 The output window is the input window rewritten by the packet's action
 record, in this order: the shifter, the rewrite slots 0 to
@@ -326,14 +327,16 @@ The flow-table manager answers each request that it has taken with exactly
 one fill carrying the request's tag, key and hash. ``fill_ready`` is 1 only
 while the ports are open, the main domain is out of reset and the block can
 take a fill. A fill is taken at each rising edge at which ``fill_valid``
-and ``fill_ready`` are both 1, and each one taken adds one to ``CNT_FILL``.
+and ``fill_ready`` are both 1, and each handshake adds one to
+``CNT_FILL``.
 
 - With install = 1, every packet waiting on the tag is resolved with the
   action pointer, and the key is written into the cache with that pointer
   and the current epoch as its age. The set is the one of the request's
   hash, and the echoed hash is not checked. The key's own way is used if
   the set holds it (an expired copy too), else the lower invalid way, else
-  the way that is not most recently used. A FLUSH or EPOCH_ADVANCE write
+  the way that is not most recently used. A hit or an install makes its way
+  the most recently used. A FLUSH or EPOCH_ADVANCE write
   that takes effect after the fill was taken cancels the write into the
   cache, and the waiting packets are still resolved with the pointer (see
   Flush, epoch and lease against lookup).
@@ -403,7 +406,7 @@ the lowest offset.
      - NAT
      - writes operand bytes 0 to 3 at ``o`` to ``o`` + 3 (address) and
        operand bytes 4 and 5 at ``q`` and ``q`` + 1, where ``q`` is operand
-       byte 6 (port)
+       byte 6 (port); where they overlap, the port bytes win
    * - 3
      - TTL
      - decrements byte ``o`` unless it is zero
@@ -438,8 +441,9 @@ Checksum. Both accumulators start at zero. A SET, NAT, TTL or LEN micro-op
 adds its change ``S' + ~S`` to each accumulator that its bits 8 and 7
 select. ``S`` and ``S'`` are the one's-complement sums of the 64
 big-endian 16-bit words of the window before and after that micro-op (word
-``w`` is bytes ``2w`` and ``2w`` + 1). This equals the sum of ``~m + m'``
-over the words that the micro-op changed. A change that only some
+``w`` is bytes ``2w`` and ``2w`` + 1). This is congruent, modulo 0xFFFF,
+to the sum of ``~m + m'`` over the words that the micro-op changed, and the
+block computes the whole-window form. A change that only some
 checksums must see, such as the IPv4 header checksum for a NAT that also
 rewrites a port, is given to the others as a constant in a CSUM operand. A
 later CSUM for the same accumulator replaces its target. Its constant is
@@ -465,12 +469,15 @@ Registers
 
 Registers are 32 bits wide at byte addresses. AW and W may arrive in either
 order or together, and the B response follows both. An unmapped address
-reads zero and ignores writes, with OKAY.
+reads zero and ignores writes, with OKAY. A write to a read-only register
+has no effect and completes as any access to that register. Bits that a
+register does not list read zero and ignore writes.
 
 An access marked *main* needs the main domain. One whose address
 handshake comes while the main domain is in reset completes with SLVERR
 and has no effect. One that meets the start of a main reset before its
-response also completes with SLVERR, and a write may then have taken
+response is offered (``s_axil_bvalid`` or ``s_axil_rvalid`` rises) also
+completes with SLVERR, and a write may then have taken
 effect or not. Every other access completes with OKAY and takes effect. A
 write to a main register takes effect before its B response, so a read
 issued after that response sees it.
@@ -527,7 +534,7 @@ issued after that response sees it.
    * - 0x010C
      - ``CNT_FILL``
      - RO, main
-     - fills taken
+     - fill handshakes, dropped ones included
    * - 0x0110
      - ``CNT_FILL_DROP``
      - RO, main
@@ -800,7 +807,8 @@ BIST against traffic
 MBIST_RUN sets the tested flag a few ``clk`` cycles after its Update-IR,
 which closes the header-in and fill ports and clears the valid bits. While
 the BIST runs, each wrapper serves the BIST bus and ignores functional
-requests.
+requests. A COMMIT then completes with OKAY, and its word may not be
+written.
 
 - No beat and no fill is taken after the flag is set.
 - Packets that were released before the flag was set are sent with correct

@@ -609,8 +609,10 @@ target field. A wins where the two fields overlap, and a byte past offset
 Resets and test lock
 --------------------
 
-``reset_sync`` asserts asynchronously and releases after two edges; every
-other flop uses its output as a synchronous reset, except the TAP state,
+``reset_sync`` catches the assertion in two asynchronously cleared stages
+and gives the domain's reset from a two-flop chain behind them, so it
+falls and rises only after a clock edge; every other flop uses it as a
+synchronous reset, except the TAP state,
 instruction, ``test_mode`` and ``bist_enable`` flops, which ``trst_n``
 clears asynchronously so that the TAP is reset without ``tck``.
 
@@ -625,9 +627,8 @@ Register map
 
 32-bit registers on AXI4-Lite, byte addresses, ``s_axil_awaddr[1:0]`` and
 ``s_axil_araddr[1:0]`` ignored. An unmapped address reads zero and ignores
-writes, with OKAY. An access marked *main* needs the main domain; while
-``rst_n`` is asserted (or its synchronizer has not released) it completes
-with SLVERR and has no effect.
+writes, with OKAY. An access marked *main* needs the main domain, and the
+Interface, section Registers, gives its outcome around a main reset.
 
 .. list-table::
    :header-rows: 1
@@ -686,11 +687,11 @@ with SLVERR and has no effect.
    * - 0x010C
      - ``CNT_FILL``
      - RO, main
-     - fills accepted
+     - fill handshakes, dropped ones included
    * - 0x0110
      - ``CNT_FILL_DROP``
      - RO, main
-     - fills dropped for a key mismatch
+     - fills dropped, for a key mismatch or an entry not waiting
    * - 0x0114
      - ``CNT_RX_DROP``
      - RO, main

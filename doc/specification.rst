@@ -105,17 +105,27 @@ We sign off three modes:
 Resets
 ------
 
-Each domain has a ``reset_sync``, which asserts asynchronously and releases
-after two rising edges of its clock. Every other flop takes its domain's
-synchronized reset synchronously, because ASAP7's scan flops have no
-asynchronous clear and every functional flop must be scannable. The TAP
+Each domain has a ``reset_sync``. Two stages that the reset input clears
+asynchronously catch any assertion, even without a clock, and a two-flop
+chain behind them gives the domain's reset, which every other flop takes
+synchronously, because ASAP7's scan flops have no asynchronous clear and
+every functional flop must be scannable. The chain changes only after a
+clock edge, so the assertion reaches every flop of the domain at the same
+edge as a timed path, and no group of registers that must load together
+can take the reset at one edge and new values at the other. The domain
+leaves reset at the fourth rising edge of its clock after the input is
+released. The TAP
 state, instruction, ``test_mode`` and ``bist_enable`` flops are the
 exception. ``trst_n`` clears them asynchronously, so the TAP can be reset
 while ``tck`` is stopped.
 
-No port accepts a transfer while the logic behind it is in reset. The ready
-outputs are ANDed with their domain's synchronized reset, so they fall as
-soon as the reset is asserted.
+No port accepts a transfer while the logic behind it is in reset. A fast
+copy of each domain's reset falls as soon as the input is asserted and
+rises with the domain's reset. The ready outputs are ANDed with it, so they
+fall at once. It also clears the output valid flops (``hdr_out_tvalid``,
+``miss_req_valid``, ``s_axil_bvalid``, ``s_axil_rvalid``) at the next
+clock edge, and it marks the AXI4-Lite accesses that a main reset meets.
+It reaches only single-bit flops and the ready outputs.
 
 Reset of one domain alone
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -141,7 +151,8 @@ Reset of one domain alone
 ``lite_rst_n`` (AXI4-Lite domain):
 
 - The AXI4-Lite port accepts nothing while the reset is asserted, and
-  pending responses are lost.
+  pending responses are lost. A write whose response is lost may have
+  taken effect or not.
 - The staged action-store word is lost. A commit already handed to the main
   domain completes there with the word that was staged.
 - Packet traffic goes on. The epoch, lease, counters and the open or closed

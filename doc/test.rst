@@ -330,7 +330,8 @@ a BIST stopped by ``trst_n``. After a test:
 
 #. Return the TAP to Test-Logic-Reset. With SCAN_MODE or MBIST_RUN still
    selected, the flag would be set again as soon as the reset ends.
-#. Assert and release ``rst_n``. The cache then reads as empty.
+#. Assert and release ``rst_n``, and after a scan test ``lite_rst_n`` too.
+   The cache then reads as empty.
 #. Reload every record of the action store over AXI4-Lite.
 #. Write ``CTRL.ENABLE``.
 
