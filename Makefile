@@ -23,7 +23,7 @@ SDC := constraints/talc_fcap.sdc
 FLOW_COMMON := flow/common.tcl flow/settings.tcl $(SDC)
 PLACED := $(FLOW_DIR)/6_detail_place
 
-.PHONY: synth place cts route eco gds views handoff bumps equiv early checks picture congestion ci signoff own-checks layout-targets census FORCE
+.PHONY: synth place cts route eco gds views handoff bumps equiv early checks picture congestion ci signoff own-checks layout-targets reset-paths census FORCE
 
 # CONTENT STAMPS
 # A stage runs again when the content of its inputs changes, not their dates.
@@ -253,6 +253,7 @@ sources:
 	signoff run signoff/talc_fcap.toml --only lock,design,bench,mutants,coverage -j 6
 
 checks: $(PLACED).odb
+	$(MAKE) --no-print-directory reset-paths NETLIST=$(PLACED).v
 	@mkdir -p $(CHECK_DIR)
 	$(call layout_check,checks/layout_targets.tcl,$(CHECK_DIR)/layout_targets.log)
 
@@ -265,7 +266,7 @@ checks: $(PLACED).odb
 # each audit about 3.6 GB. SIGNOFF_ARGS passes --record or --release.
 SIGNOFF_ARGS ?=
 OWN_DIR := $(BUILD)/own
-OWN_CHECKS := scan-shift xreset mbist-gate layout-targets
+OWN_CHECKS := scan-shift xreset mbist-gate layout-targets reset-paths
 
 signoff: gds views synth handoff
 	@status=0; \
@@ -295,6 +296,14 @@ own-checks: $(FINAL).odb stil svf
 	  fi; \
 	done; \
 	test $$failed -eq 0
+
+# What the asynchronous assertion of each reset reaches without passing a
+# flop, on the latest netlist of the flow unless NETLIST names another.
+export FANOUT_HOOK := tools/fanout.tcl
+
+reset-paths:
+	@mkdir -p $(CHECK_DIR)
+	CHECK_NETLIST=$(NETLIST) $(call layout_check,checks/reset_paths.tcl,$(CHECK_DIR)/reset_paths.log)
 
 # The layout targets on the routed layout, where make checks takes the
 # placed one.

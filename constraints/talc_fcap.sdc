@@ -136,8 +136,13 @@ if {$sdc_mode eq "flow"} {
 }
 
 # RESETS
-# The main and AXI4-Lite resets are asynchronous and reach only their reset
-# synchronizers, within one clk period.
+# The main and AXI4-Lite resets are asynchronous. Each clears the first two
+# stages of its reset synchronizer, and what those stages reach within one
+# clk period is the fast copy: the ready outputs and single-bit flops that
+# are right on either side of an edge (the output valids, the register
+# port's error and response bits, and the synchronizer's own chain). The
+# reset-paths check lists them. Every other flop takes the reset from the
+# synchronizer's two-flop chain, a path timed like any other.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
 # trst_n clears the TAP flops directly, within half a tck period.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports trst_n]

@@ -7,7 +7,7 @@ module xreset_tb;
   localparam realtime TCK_PERIOD = 20.0;
   localparam int RESET_CYCLES = 16;
   localparam int RUN_CYCLES = 400;
-  localparam int SETTLE_CYCLES = 4;  // two synchronizer edges and the output flops
+  localparam int SETTLE_CYCLES = 6;  // four synchronizer edges and the output flops
   localparam int TCK_STOPPED_CYCLES = 64;
 
   // CLOCKS
