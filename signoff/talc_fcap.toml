@@ -103,7 +103,7 @@ reason = "the fail bits settle before done rises and are captured only once the 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "lite_rst_n"]
-reason = "each domain's reset enters through its own reset synchronizer"
+reason = "each domain's reset enters through its own reset synchronizer, whose two-flop chain gives every flop the reset at one clock edge; the fast copy from its cleared stages reaches only the ready outputs and single-bit flops (the reset-paths check lists them)"
 
 [[crossing]]
 scheme = "other"
