@@ -37,21 +37,24 @@ module hdr_rx (
 );
 
   // BOUNDARY REGISTERS
-  // Two entries, written straight from the port. With the ready flop one
-  // cycle behind, two entries keep one beat a cycle flowing.
-  logic [1:0]         entry_valid;
-  logic [511:0]       entry_data [2];
-  logic [383:0]       entry_user [2];
-  logic [1:0]         entry_last;
-  logic               write_index;
-  logic               read_index;
+  // Three entries, written straight from the port, with one-hot write and
+  // read pointers. Two keep one beat a cycle flowing behind the ready flop.
+  // The third takes the beat that arrives while a packet waits a cycle for
+  // its issue phase, so that wait never stalls the port.
+  logic [2:0]         entry_valid;
+  logic [2:0]         entry_valid_next;
+  logic [511:0]       entry_data [3];
+  logic [383:0]       entry_user [3];
+  logic [2:0]         entry_last;
+  logic [2:0]         write_select;
+  logic [2:0]         read_select;
   logic               ready_q;
   logic               accept;
   logic               pop;
 
   assign accept = hdr_in_tvalid & ready_q;
 
-  for (genvar i = 0; i < 2; i++) begin : g_entry
+  for (genvar i = 0; i < 3; i++) begin : g_entry
     logic         entry_clk;
     logic [511:0] data_q;
     logic [383:0] user_q;
@@ -59,7 +62,7 @@ module hdr_rx (
 
     clock_gate u_entry_gate (
       .clk         (clk),
-      .enable      (accept & (write_index == 1'(i))),
+      .enable      (accept & write_select[i]),
       .test_enable (scan_en),
       .gated_clk   (entry_clk)
     );
@@ -73,26 +76,21 @@ module hdr_rx (
     assign entry_data[i] = data_q;
     assign entry_user[i] = user_q;
     assign entry_last[i] = last_q;
+    assign entry_valid_next[i] = (accept & write_select[i]) | (entry_valid[i] & ~(pop & read_select[i]));
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= '0;
-      write_index <= 1'b0;
-      read_index <= 1'b0;
+      write_select <= 3'b001;
+      read_select <= 3'b001;
     end else begin
-      for (int i = 0; i < 2; i++) begin
-        if (accept && write_index == i[0]) begin
-          entry_valid[i] <= 1'b1;
-        end else if (pop && read_index == i[0]) begin
-          entry_valid[i] <= 1'b0;
-        end
-      end
+      entry_valid <= entry_valid_next;
       if (accept) begin
-        write_index <= ~write_index;
+        write_select <= {write_select[1:0], write_select[2]};
       end
       if (pop) begin
-        read_index <= ~read_index;
+        read_select <= {read_select[1:0], read_select[2]};
       end
     end
   end
@@ -100,17 +98,11 @@ module hdr_rx (
   // READY
   // Open only if an entry is sure to be free for a beat taken in the next
   // cycle, counting the beats taken and passed on in this one.
-  logic [1:0] count;
-  logic [1:0] count_next;
-
-  assign count = {1'b0, entry_valid[0]} + {1'b0, entry_valid[1]};
-  assign count_next = count + {1'b0, accept} - {1'b0, pop};
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       ready_q <= 1'b0;
     end else begin
-      ready_q <= ports_open & (count_next <= 2'd1);
+      ready_q <= ports_open & ~&entry_valid_next;
     end
   end
 
@@ -127,10 +119,17 @@ module hdr_rx (
   logic [63:0]        held_meta;
   logic               take_first;
 
-  assign head_valid = entry_valid[read_index];
-  assign head_data = entry_data[read_index];
-  assign head_user = entry_user[read_index];
-  assign head_last = entry_last[read_index];
+  always_comb begin
+    head_data = '0;
+    head_user = '0;
+    for (int i = 0; i < 3; i++) begin
+      head_data = head_data | (entry_data[i] & {512{read_select[i]}});
+      head_user = head_user | (entry_user[i] & {384{read_select[i]}});
+    end
+  end
+
+  assign head_valid = |(entry_valid & read_select);
+  assign head_last = |(entry_last & read_select);
 
   // A first beat always replaces the held one. A last beat is taken once
   // the packet is sent on, or dropped when no first beat is held.
