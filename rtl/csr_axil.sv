@@ -49,7 +49,8 @@ module csr_axil (
   input  logic [6:0]   ring_count,
   input  logic         pkt_released,
   input  logic [15:0]  miss_live,
-  input  logic         scan_en
+  input  logic         scan_en,
+  input  logic [1:0]   rx_pending
 );
 
   localparam logic [31:0] ID_VALUE = 32'h7A1C0100;
@@ -532,25 +533,32 @@ module csr_axil (
   end
 
   // DRAIN
-  // The ring count still includes a slot released in the same cycle, so the
-  // snapshot leaves that slot out. Released slots leave in order, so the
-  // count falls to zero once every slot of the snapshot has gone.
+  // The snapshot counts the allocated slots and the complete packets that
+  // still wait at the input, sampled in the same cycle. The ring count
+  // still includes a slot released in that cycle, so the snapshot leaves it
+  // out. Packets are released in arrival order, so the count falls to zero
+  // once every packet of the snapshot has read its action record.
+  logic [1:0]  rx_pending_q;
   logic [6:0]  drain_count_q;
   logic [15:0] drain_misses_q;
   logic        drain_done;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      rx_pending_q <= 2'd0;
       drain_count_q <= 7'd0;
       drain_misses_q <= 16'd0;
-    end else if (drain_command) begin
-      drain_count_q <= ring_count_q - {6'd0, released_q};
-      drain_misses_q <= miss_live_q;
     end else begin
-      if (released_q && drain_count_q != 7'd0) begin
-        drain_count_q <= drain_count_q - 7'd1;
+      rx_pending_q <= rx_pending;
+      if (drain_command) begin
+        drain_count_q <= ring_count_q + {5'd0, rx_pending_q} - {6'd0, released_q};
+        drain_misses_q <= miss_live_q;
+      end else begin
+        if (released_q && drain_count_q != 7'd0) begin
+          drain_count_q <= drain_count_q - 7'd1;
+        end
+        drain_misses_q <= drain_misses_q & miss_live_q;
       end
-      drain_misses_q <= drain_misses_q & miss_live_q;
     end
   end
 

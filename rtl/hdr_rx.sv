@@ -33,7 +33,8 @@ module hdr_rx (
   output logic [31:0]   lk_hash,
   input  logic          lk_hold,
 
-  output logic          ev_rx_drop
+  output logic          ev_rx_drop,
+  output logic [1:0]    rx_pending      // complete packets not yet issued
 );
 
   // BOUNDARY REGISTERS
@@ -170,6 +171,24 @@ module hdr_rx (
   // A complete packet leaves in phase B, so that its key-store read falls in
   // phase A. It waits while no slot or no miss entry can be reserved.
   assign lk_valid = held_valid & head_valid & head_last & ~phase_a & alloc_ok & ~lk_hold;
+
+  // PENDING PACKETS
+  // A last beat taken right after a first beat completes a packet, which is
+  // sure to issue. The drain snapshot counts these beside the allocated
+  // slots.
+  logic after_first_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      after_first_q <= 1'b0;
+      rx_pending <= 2'd0;
+    end else begin
+      if (accept) begin
+        after_first_q <= ~hdr_in_tlast;
+      end
+      rx_pending <= rx_pending + {1'b0, accept & hdr_in_tlast & after_first_q} - {1'b0, lk_valid};
+    end
+  end
 
   assign alloc_req = lk_valid;
   assign alloc_meta = held_meta;

@@ -121,6 +121,7 @@ module talc_fcap
   logic [6:0]   ring_count;
   logic         pkt_released;
   logic [15:0]  miss_live;
+  logic [1:0]   rx_pending;
 
   sync_bit #(
     .RESET_VALUE (1'b0)
@@ -177,7 +178,8 @@ module talc_fcap
     .ring_count     (ring_count),
     .pkt_released   (pkt_released),
     .miss_live      (miss_live),
-    .scan_en        (scan_en)
+    .scan_en        (scan_en),
+    .rx_pending     (rx_pending)
   );
 
   // TEST
@@ -264,7 +266,8 @@ module talc_fcap
     .lk_key        (lk_key),
     .lk_hash       (lk_hash),
     .lk_hold       (lk_hold),
-    .ev_rx_drop    (ev_rx_drop)
+    .ev_rx_drop    (ev_rx_drop),
+    .rx_pending    (rx_pending)
   );
 
   flow_hash u_flow_hash (
