@@ -74,7 +74,11 @@ module jtag_tap (
   logic [3:0] instruction;
   logic [3:0] ir_shift;
 
-  always_ff @(posedge tck or negedge trst_n) begin
+  // The parallel output loads on the falling edge of tck in Update-IR and
+  // clears on the falling edge in Test-Logic-Reset, as IEEE 1149.1 asks, so
+  // an instruction acts even when tck stops low in that state. The TAP has
+  // no data register with a parallel output, so Update-DR updates nothing.
+  always_ff @(negedge tck or negedge trst_n) begin
     if (!trst_n) begin
       instruction <= IR_IDCODE;
       test_mode <= 1'b0;
