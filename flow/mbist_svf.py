@@ -169,7 +169,8 @@ def main():
     emit(f"SDR {IDCODE_BITS} TDI ({hex_digits(0, IDCODE_BITS)}) TDO ({hex_digits(codes['IDCODE'][1], IDCODE_BITS)}) "
          f"MASK ({hex_digits((1 << IDCODE_BITS) - 1, IDCODE_BITS)});")
     emit("")
-    emit(f"! MBIST_RUN, code 0x{ir('IR_MBIST_RUN')}: its Update-IR starts the March and sets the tested flag")
+    emit(f"! MBIST_RUN, code 0x{ir('IR_MBIST_RUN')}: the falling edge of tck in its Update-IR starts")
+    emit("! the March and sets the tested flag")
     emit(f"SIR {ir_bits} TDI ({ir('IR_MBIST_RUN')}) TDO ({hex_digits(capture, ir_bits)}) MASK ({hex_digits(ir_mask, ir_bits)});")
     emit(f"RUNTEST IDLE {wait_tck} TCK {wait_s:.2E} SEC ENDSTATE IDLE;")
     emit("")
@@ -178,7 +179,8 @@ def main():
     emit(f"SDR {STATUS_BITS} TDI ({hex_digits(0, STATUS_BITS)}) TDO ({hex_digits(expected_status, STATUS_BITS)}) "
          f"MASK ({hex_digits(status_mask, STATUS_BITS)});")
     emit("")
-    emit("! Test-Logic-Reset clears the BIST enable and leaves IDCODE selected")
+    emit("! The falling edge of tck in Test-Logic-Reset clears the BIST enable and")
+    emit("! selects IDCODE")
     emit("STATE RESET;")
 
     with open(args.svf, "w") as file:

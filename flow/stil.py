@@ -285,8 +285,10 @@ def main():
     for index in range(ir_width):
         tms = int(index == ir_width - 1)
         emit(f'    V {{ "tms" = {tms}; "tdi" = {ir_bits[index]}; "tdo" = {"LH"[capture_bits[index]]}; }}')
-    emit("    // Update-IR sets test_mode and the tested flag, then Run-Test/Idle")
+    emit("    // to Update-IR")
     emit('    V { "tms" = 1; "tdi" = 0; "tdo" = X; }')
+    emit("    // the falling edge of tck in Update-IR sets test_mode and the tested flag,")
+    emit("    // then Run-Test/Idle")
     emit('    V { "tms" = 0; }')
     emit("    // test_mode crosses into the clk domain and opens the scan outputs")
     emit(f'    Loop {TEST_MODE_SYNC_CYCLES} {{ V {{ "tck" = 0; }} }}')
