@@ -75,9 +75,11 @@ set scan_flop_twins {
   DFFHQNx1_ASAP7_75t_SL SDFHx1_ASAP7_75t_SL DFFHQNx2_ASAP7_75t_SL SDFHx2_ASAP7_75t_SL
   DFFHQNx3_ASAP7_75t_SL SDFHx3_ASAP7_75t_SL
 }
-# The TAP controls test, and the test_mode synchronizer must hold still while
-# the chains shift, so both stay out of the chains.
-set scan_excluded {u_tap.* u_test_mode_sync.*}
+# The TAP controls test, and the test_mode synchronizer and the reset
+# synchronizers' chains must hold still while the chains shift, so they stay
+# out of the chains. A shifted value in a reset chain would reset the
+# test_mode synchronizer, which gates scan_out.
+set scan_excluded {u_tap.* u_test_mode_sync.* u_rst_*.hold*}
 set scan_test_mode_flop u_test_mode_sync.second*
 set sync_first_stages *_sync.first*
 set lockup_latch DLLx1_ASAP7_75t_R
