@@ -261,7 +261,10 @@ The key is ``hdr_in_tuser[319:0]``, key byte ``j`` being
 the main domain is out of reset and the block has room. A beat is taken at
 each rising edge of ``clk`` at which ``hdr_in_tvalid`` and
 ``hdr_in_tready`` are both 1. At full rate the port takes a beat in every
-cycle. How many beats the input stage takes beyond the 64 slots is free.
+cycle. While the ports are open and the main domain is out of reset,
+``hdr_in_tready`` falls only for want of room, when a taken packet can get
+no slot or no free miss entry. Traffic of up to one packet every two cycles
+is never refused otherwise, whatever its gaps. How many beats the input stage takes beyond the 64 slots is free.
 
 Framing follows ``hdr_in_tlast`` alone, so that it recovers after a reset
 of either side:
@@ -598,10 +601,10 @@ them to zero.
 Drain
 ~~~~~
 
-``CTRL.DRAIN`` records the newest allocated slot and the live miss
-entries. ``STATUS`` bit 2 (drain done) then reads 0 until every packet
-allocated up to the snapshot has had its action record read and every
-recorded miss entry is free, and 1 from then on. It reads 1 after
+``CTRL.DRAIN`` records every packet that holds a slot or whose two beats
+wait in the input stage, and the live miss entries. ``STATUS`` bit 2
+(drain done) then reads 0 until every recorded packet has had its action
+record read and every recorded miss entry is free, and 1 from then on. It reads 1 after
 ``rst_n``, when no drain is pending.
 
 At the ports, a packet whose beat 1 was taken before the DRAIN write's
