@@ -709,9 +709,10 @@ Interface, section Registers, gives its outcome around a main reset.
 Counters are 32 bits, wrap, and clear on ``rst_n``. A second write to
 ``COMMIT`` is not accepted before the first has its response.
 
-Drain: ``CTRL.DRAIN`` records the newest allocated slot and the live miss
-entries. ``STATUS.drain done`` rises once every packet allocated up to the
-snapshot has left and every recorded miss entry is free. Firmware reuses an
+Drain: ``CTRL.DRAIN`` records the packets that hold a slot, the complete
+packets waiting in the input stage (``hdr_rx`` counts them) and the live
+miss entries. ``STATUS.drain done`` rises once every recorded packet has
+read its action record and every recorded miss entry is free. Firmware reuses an
 action record only after a drain that started after the flow was withdrawn
 (after the lease moved past it or the cache was flushed) is done.
 

@@ -63,9 +63,11 @@ These flops stay out of the chains:
   registers, the done synchronizer), which run the test;
 * the two flops of the ``test_mode`` synchronizer, which must hold still
   while the chains shift;
-* 17 flops with an asynchronous clear, which have no scan twin: the three
-  reset synchronizers and the TAP state, instruction, ``test_mode``,
-  ``bist_enable`` and ``tdo`` flops.
+* the two-flop chain of each reset synchronizer, which drives its domain's
+  reset and must hold still while the chains shift;
+* flops with an asynchronous clear, which have no scan twin: the first
+  two stages of each reset synchronizer and the TAP state, instruction,
+  ``test_mode``, ``bist_enable`` and ``tdo`` flops.
 
 Lockup latches
 ~~~~~~~~~~~~~~
