@@ -80,6 +80,18 @@ module csr_axil (
   // LITE DOMAIN
   logic start_write;                // engine takes the heads of AW and W
   logic start_read;                 // engine takes the head of AR
+  logic main_down;                  // main domain in reset, from the fast copy
+  logic lite_stop_q;
+
+  assign main_down = !main_fast_n;
+
+  // STOP AT A LITE RESET
+  // The readies fall at once, but the buffers clear only two or three edges
+  // later and may meanwhile hold a beat that the master never saw taken.
+  // Starts therefore stop from the first edge of the reset.
+  always_ff @(posedge clk_lite) begin
+    lite_stop_q <= !lite_fast_n;
+  end
 
   // WRITE ADDRESS BUFFER
   // Each request channel buffers two beats. Its ready flop is set from the
@@ -90,6 +102,8 @@ module csr_axil (
   logic        aw_take;
   logic [13:0] aw_head;
   logic [13:0] aw_tail;
+  logic        aw_head_error_q;     // main reset seen since the handshake
+  logic        aw_tail_error_q;
 
   assign aw_take = s_axil_awvalid && aw_ready_q;
   assign aw_left = aw_count - {1'b0, start_write};
@@ -100,17 +114,24 @@ module csr_axil (
       aw_ready_q <= 1'b0;
       aw_head <= 14'd0;
       aw_tail <= 14'd0;
+      aw_head_error_q <= 1'b0;
+      aw_tail_error_q <= 1'b0;
     end else begin
       aw_count <= aw_left + {1'b0, aw_take};
       aw_ready_q <= aw_left + {1'b0, aw_take} != 2'd2;
+      aw_head_error_q <= aw_head_error_q || main_down;
+      aw_tail_error_q <= aw_tail_error_q || main_down;
       if (start_write && aw_count == 2'd2) begin
         aw_head <= aw_tail;
+        aw_head_error_q <= aw_tail_error_q || main_down;
       end
       if (aw_take && aw_left == 2'd0) begin
         aw_head <= s_axil_awaddr[15:2];
+        aw_head_error_q <= main_down;
       end
       if (aw_take && aw_left == 2'd1) begin
         aw_tail <= s_axil_awaddr[15:2];
+        aw_tail_error_q <= main_down;
       end
     end
   end
@@ -161,6 +182,8 @@ module csr_axil (
   logic        ar_take;
   logic [13:0] ar_head;
   logic [13:0] ar_tail;
+  logic        ar_head_error_q;
+  logic        ar_tail_error_q;
 
   assign ar_take = s_axil_arvalid && ar_ready_q;
   assign ar_left = ar_count - {1'b0, start_read};
@@ -171,25 +194,32 @@ module csr_axil (
       ar_ready_q <= 1'b0;
       ar_head <= 14'd0;
       ar_tail <= 14'd0;
+      ar_head_error_q <= 1'b0;
+      ar_tail_error_q <= 1'b0;
     end else begin
       ar_count <= ar_left + {1'b0, ar_take};
       ar_ready_q <= ar_left + {1'b0, ar_take} != 2'd2;
+      ar_head_error_q <= ar_head_error_q || main_down;
+      ar_tail_error_q <= ar_tail_error_q || main_down;
       if (start_read && ar_count == 2'd2) begin
         ar_head <= ar_tail;
+        ar_head_error_q <= ar_tail_error_q || main_down;
       end
       if (ar_take && ar_left == 2'd0) begin
         ar_head <= s_axil_araddr[15:2];
+        ar_head_error_q <= main_down;
       end
       if (ar_take && ar_left == 2'd1) begin
         ar_tail <= s_axil_araddr[15:2];
+        ar_tail_error_q <= main_down;
       end
     end
   end
 
   // The readies fall as soon as the lite reset is asserted.
-  assign s_axil_awready = aw_ready_q && lite_rst_n;
-  assign s_axil_wready = w_ready_q && lite_rst_n;
-  assign s_axil_arready = ar_ready_q && lite_rst_n;
+  assign s_axil_awready = aw_ready_q && lite_fast_n;
+  assign s_axil_wready = w_ready_q && lite_fast_n;
+  assign s_axil_arready = ar_ready_q && lite_fast_n;
 
   // ADDRESS DECODE
   // Word addresses: 0x00 to 0x1C control, 0x40 to 0x7C staging, 0x100 to
@@ -233,18 +263,22 @@ module csr_axil (
   end
 
   // TRANSACTION ENGINE
-  // One access at a time. Reads and writes take turns when both wait. An
-  // access of a main register while the main domain is in reset, or that
-  // sees it enter reset before answering, ends with SLVERR.
+  // One access at a time. Reads and writes take turns when both wait. A
+  // main access whose address entry or request has seen the main domain in
+  // reset, or that is answered while it is in reset, ends with SLVERR. Only
+  // an entry that has never seen the reset sends a request.
   logic stage_stale_q;
   logic prefer_read_q;
   logic write_ready;
   logic read_ready;
+  logic write_issue;
+  logic read_issue;
   logic stage_write;
+  logic request_error_q;            // main reset seen while the request is out
   logic bvalid_q;
-  logic [1:0] bresp_q;
+  logic b_error_q;
   logic rvalid_q;
-  logic [1:0] rresp_q;
+  logic r_error_q;
   logic [31:0] rdata_q;
 
   // A new request does not wait for the last acknowledge to fall, because
@@ -252,8 +286,12 @@ module csr_axil (
   // clk_lite edges and clears the acknowledge there.
   assign write_ready = aw_count != 2'd0 && w_count != 2'd0 && !bvalid_q;
   assign read_ready = ar_count != 2'd0 && !rvalid_q;
-  assign start_write = !request_q && !stage_stale_q && write_ready && !(read_ready && prefer_read_q);
-  assign start_read = !request_q && !stage_stale_q && read_ready && !(write_ready && !prefer_read_q);
+  assign start_write = !request_q && !stage_stale_q && !lite_stop_q && write_ready
+                       && !(read_ready && prefer_read_q);
+  assign start_read = !request_q && !stage_stale_q && !lite_stop_q && read_ready
+                      && !(write_ready && !prefer_read_q);
+  assign write_issue = write_request && main_up_q && !aw_head_error_q;
+  assign read_issue = read_request && main_up_q && !ar_head_error_q;
   assign stage_write = start_write && write_stage;
 
   always_ff @(posedge clk_lite) begin
@@ -271,13 +309,13 @@ module csr_axil (
         prefer_read_q <= 1'b0;
       end
 
-      if (start_write && write_request && main_up_q) begin
+      if (start_write && write_issue) begin
         request_q <= 1'b1;
         request_write_q <= 1'b1;
         request_code_q <= {1'b0, aw_head[2:0]};
         request_data_q <= w_head_data[15:0];
         request_strb_q <= w_head_strb[1:0];
-      end else if (start_read && read_request && main_up_q) begin
+      end else if (start_read && read_issue) begin
         request_q <= 1'b1;
         request_write_q <= 1'b0;
         request_code_q <= {read_counter, ar_head[2:0]};
@@ -287,50 +325,72 @@ module csr_axil (
     end
   end
 
+  // REQUEST ERROR
+  // An entry taken at the very edge where rst_n is asserted may miss its
+  // error bit. Its request leaves at the next lite edge, and the main flops
+  // take the reset two or three clk edges after the assertion, no later than
+  // the clk edge that would carry the request out, so it has no effect.
+  always_ff @(posedge clk_lite) begin
+    if (!lite_rst_n) begin
+      request_error_q <= 1'b0;
+    end else if (start_write || start_read) begin
+      request_error_q <= main_down;
+    end else begin
+      request_error_q <= request_error_q || main_down;
+    end
+  end
+
   // RESPONSES
   // The B and R registers load only when empty, so BREADY and RREADY reach
-  // nothing but the valid flops.
+  // nothing but the valid flops. The error bits also take the fast copy at
+  // the response edge, so a reset asserted just before it still counts.
   logic request_done;
+  logic write_local;
+  logic read_local_done;
+  logic request_ok;
 
   assign request_done = request_q && (main_ack_q || !main_up_q);
+  assign write_local = start_write && !write_issue;
+  assign read_local_done = start_read && !read_issue;
+  assign request_ok = main_ack_q && !request_error_q;
 
   always_ff @(posedge clk_lite) begin
     if (!lite_rst_n) begin
       bvalid_q <= 1'b0;
-      bresp_q <= OKAY;
-    end else if (start_write && !(write_request && main_up_q)) begin
-      bvalid_q <= 1'b1;
-      bresp_q <= write_main && !main_up_q ? SLVERR : OKAY;
-    end else if (request_done && request_write_q) begin
-      bvalid_q <= 1'b1;
-      bresp_q <= main_ack_q ? OKAY : SLVERR;
-    end else if (s_axil_bready) begin
-      bvalid_q <= 1'b0;
+      b_error_q <= 1'b0;
+    end else begin
+      bvalid_q <= lite_fast_n
+                  && (write_local || (request_done && request_write_q) || (bvalid_q && !s_axil_bready));
+      if (write_local) begin
+        b_error_q <= write_main && (!main_up_q || aw_head_error_q || main_down);
+      end else if (request_done && request_write_q) begin
+        b_error_q <= !request_ok || main_down;
+      end
     end
   end
 
   always_ff @(posedge clk_lite) begin
     if (!lite_rst_n) begin
       rvalid_q <= 1'b0;
-      rresp_q <= OKAY;
+      r_error_q <= 1'b0;
       rdata_q <= 32'd0;
-    end else if (start_read && !(read_request && main_up_q)) begin
-      rvalid_q <= 1'b1;
-      rresp_q <= read_main && !main_up_q ? SLVERR : OKAY;
-      rdata_q <= read_main ? 32'd0 : read_local;
-    end else if (request_done && !request_write_q) begin
-      rvalid_q <= 1'b1;
-      rresp_q <= main_ack_q ? OKAY : SLVERR;
-      rdata_q <= main_ack_q ? main_rdata_q : 32'd0;
-    end else if (s_axil_rready) begin
-      rvalid_q <= 1'b0;
+    end else begin
+      rvalid_q <= lite_fast_n
+                  && (read_local_done || (request_done && !request_write_q) || (rvalid_q && !s_axil_rready));
+      if (read_local_done) begin
+        r_error_q <= read_main && (!main_up_q || ar_head_error_q || main_down);
+        rdata_q <= read_main ? 32'd0 : read_local;
+      end else if (request_done && !request_write_q) begin
+        r_error_q <= !request_ok || main_down;
+        rdata_q <= request_ok ? main_rdata_q : 32'd0;
+      end
     end
   end
 
   assign s_axil_bvalid = bvalid_q;
-  assign s_axil_bresp = bresp_q;
+  assign s_axil_bresp = b_error_q ? SLVERR : OKAY;
   assign s_axil_rvalid = rvalid_q;
-  assign s_axil_rresp = rresp_q;
+  assign s_axil_rresp = r_error_q ? SLVERR : OKAY;
   assign s_axil_rdata = rdata_q;
 
   // STAGING BUFFER
