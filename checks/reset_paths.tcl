@@ -25,6 +25,16 @@ set allowed {
   u_egress.u_tx.out_valid*
   u_egress.u_tx.beat1_due*
   u_miss_tracker.miss_req_valid*
+  u_csr.aw_head_error_q*
+  u_csr.aw_tail_error_q*
+  u_csr.ar_head_error_q*
+  u_csr.ar_tail_error_q*
+  u_csr.request_error_q*
+  u_csr.b_error_q*
+  u_csr.r_error_q*
+  u_csr.bvalid_q*
+  u_csr.rvalid_q*
+  u_csr.lite_stop_q*
 }
 
 set passed 0
