@@ -140,7 +140,7 @@ if {$sdc_mode eq "flow"} {
 # stages of its reset synchronizer, and what those stages reach within one
 # clk period is the fast copy: the ready outputs and single-bit flops that
 # are right on either side of an edge (the output valids, the register
-# port's error and response bits, and the synchronizer's own chain). The
+# port's error, response and stop flags, and the synchronizer's own chain). The
 # reset-paths check lists them. Every other flop takes the reset from the
 # synchronizer's two-flop chain, a path timed like any other.
 set_max_delay 943 -ignore_clock_latency -from [get_ports {rst_n lite_rst_n}]
