@@ -16,6 +16,7 @@ module talc_fcap_tb;
   realtime clk_high = 0.471;
   realtime clk_low = 0.472;
   bit tck_run = 1'b1;
+  bit lite_rising = 1'b0;  // this clk edge is also a clk_lite rising edge
   longint cycle = 0;
 
   initial begin
@@ -24,6 +25,7 @@ module talc_fcap_tb;
     clk_low = period_ns - clk_high;
     forever begin
       #(clk_low);
+      lite_rising = !clk_lite;
       clk = 1'b1;
       clk_lite = ~clk_lite;
       #(clk_high);
@@ -146,7 +148,7 @@ module talc_fcap_tb;
 
   task automatic fail(input string reason);
     bench_errors++;
-    if (bench_errors <= 20)
+    if (bench_errors <= 40)
       $display("BENCH FAIL: cycle %0d: %s", cycle, reason);
   endtask
 
@@ -161,6 +163,7 @@ module talc_fcap_tb;
   // RESET STATE SEEN BY THE CHECKS
   bit ports_closed = 1'b1;       // header-in and fill must refuse every beat
   longint main_reset_start_cycle = -1000;
+  realtime main_reset_times [$];  // every assertion of rst_n
   longint main_release_cycle = -1000;
   int main_reset_edges = 0;
   int lite_reset_edges = 0;
@@ -195,6 +198,24 @@ module talc_fcap_tb;
       end
     end
   end
+
+  // Outputs between clock edges
+  // Every output except the ready outputs, tdo and scan_out comes from a
+  // flop, so it may change only at a rising edge of clk (clk_lite rises
+  // with it).
+  realtime clk_edge_time = 0.0;
+
+  always @(posedge clk)
+    clk_edge_time = $realtime;
+
+  always @(hdr_out_tvalid or hdr_out_tdata or hdr_out_tuser or hdr_out_tlast or miss_req_valid or miss_req_data)
+    if (checks_on && $realtime != clk_edge_time)
+      fail($sformatf("header-out or miss-request output changed %0.3f ns after the clk edge, hdr_out_tvalid %b miss_req_valid %b",
+                     $realtime - clk_edge_time, hdr_out_tvalid, miss_req_valid));
+
+  always @(s_axil_bvalid or s_axil_bresp or s_axil_rvalid or s_axil_rdata or s_axil_rresp)
+    if (checks_on && $realtime != clk_edge_time)
+      fail($sformatf("AXI4-Lite response output changed %0.3f ns after the clk edge", $realtime - clk_edge_time));
 
   // HEADER-IN DRIVER AND MONITOR
   typedef struct {
@@ -264,6 +285,23 @@ module talc_fcap_tb;
       end
     end
   end
+
+  // Input rate
+  bit rate_watch = 1'b0;
+  int rate_stalls = 0;
+  longint rate_first = -1;
+  longint rate_last = -1;
+
+  always @(posedge clk)
+    if (rate_watch && checks_on && hdr_in_tvalid) begin
+      if (hdr_in_tready === 1'b1) begin
+        if (rate_first < 0)
+          rate_first = cycle;
+        rate_last = cycle;
+      end else if (!ports_closed) begin
+        rate_stalls++;
+      end
+    end
 
   // HEADER-OUT SINK AND MONITOR
   int out_ready_percent = 100;
@@ -420,16 +458,27 @@ module talc_fcap_tb;
   int axil_w_delay_fixed = -1;
   bit lite_abort = 1'b0;
 
+  // A domain leaves reset at the fourth rising edge of its clock after the
+  // release. An edge that samples the cycle count c is the (c - release + 1)th
+  // after the release, so the first three are still in reset and the fourth
+  // may see either side.
+  localparam int RESET_EXIT_EDGES = 4;
+
+  function automatic bit main_in_reset(input longint address_cycle, input bit reset_at_address);
+    return reset_at_address
+           || (address_cycle >= main_release_cycle && address_cycle < main_release_cycle + RESET_EXIT_EDGES - 1);
+  endfunction
+
   // A main-domain access answers SLVERR when its address handshake comes in
   // a main reset, and may do so just after one or when a reset starts
   // before its response.
   function automatic bit okay_forbidden(input longint address_cycle, input bit reset_at_address);
-    return reset_at_address || address_cycle == main_release_cycle;
+    return main_in_reset(address_cycle, reset_at_address);
   endfunction
 
   function automatic bit slverr_allowed(input longint address_cycle, input bit reset_at_address);
     return reset_at_address || !rst_n || main_reset_start_cycle >= address_cycle
-           || (address_cycle >= main_release_cycle && address_cycle <= main_release_cycle + 6);
+           || (address_cycle >= main_release_cycle && address_cycle <= main_release_cycle + RESET_EXIT_EDGES + 4);
   endfunction
 
   task automatic write_effect_start(input logic [15:0] address, input logic [31:0] data);
@@ -730,6 +779,157 @@ module talc_fcap_tb;
     fail("CTRL.ENABLE never answered OKAY");
   endtask
 
+  // AXI4-LITE PORT ACCESSES
+  // Tests that need several accesses outstanding, or AW and W apart, drive
+  // the channels themselves with axil_held set. Each response is logged
+  // with the clk edge that offered it.
+  typedef struct {
+    realtime offered;
+    logic [1:0] resp;
+    logic [31:0] data;
+  } port_response_t;
+
+  typedef struct {
+    realtime handshake;
+    bit in_reset;
+    bit exit_edge;  // taken at the edge where the domain leaves reset
+  } port_address_t;
+
+  port_response_t b_log [$];
+  port_response_t r_log [$];
+  realtime b_offered = -1.0;
+  realtime r_offered = -1.0;
+  realtime previous_clk_edge = 0.0;
+
+  always @(posedge clk) begin
+    if (s_axil_bvalid === 1'b1 && b_offered < 0.0)
+      b_offered = previous_clk_edge;
+    if (s_axil_rvalid === 1'b1 && r_offered < 0.0)
+      r_offered = previous_clk_edge;
+    if (lite_rising && axil_held) begin
+      if (s_axil_bvalid === 1'b1 && s_axil_bready) begin
+        b_log.push_back('{b_offered, s_axil_bresp, 32'd0});
+        b_offered = -1.0;
+      end
+      if (s_axil_rvalid === 1'b1 && s_axil_rready) begin
+        r_log.push_back('{r_offered, s_axil_rresp, s_axil_rdata});
+        r_offered = -1.0;
+      end
+    end
+    if (!s_axil_bvalid)
+      b_offered = -1.0;
+    if (!s_axil_rvalid)
+      r_offered = -1.0;
+    previous_clk_edge = $realtime;
+  end
+
+  // Each task offers its channel at once and returns DRIVE_DELAY after the
+  // handshake, so a caller starts DRIVE_DELAY after a clk_lite edge.
+  task automatic port_aw(input logic [15:0] address, output port_address_t taken);
+    s_axil_awaddr = address;
+    s_axil_awvalid = 1'b1;
+    do
+      @(posedge clk_lite);
+    while (s_axil_awready !== 1'b1);
+    taken.handshake = $realtime;
+    taken.in_reset = main_in_reset(cycle, !rst_n);
+    taken.exit_edge = rst_n && cycle == main_release_cycle + RESET_EXIT_EDGES - 1;
+    #(DRIVE_DELAY);
+    s_axil_awvalid = 1'b0;
+  endtask
+
+  task automatic port_w(input logic [31:0] data);
+    s_axil_wdata = data;
+    s_axil_wstrb = 4'hF;
+    s_axil_wvalid = 1'b1;
+    do
+      @(posedge clk_lite);
+    while (s_axil_wready !== 1'b1);
+    #(DRIVE_DELAY);
+    s_axil_wvalid = 1'b0;
+  endtask
+
+  task automatic port_ar(input logic [15:0] address, output port_address_t taken);
+    s_axil_araddr = address;
+    s_axil_arvalid = 1'b1;
+    do
+      @(posedge clk_lite);
+    while (s_axil_arready !== 1'b1);
+    taken.handshake = $realtime;
+    taken.in_reset = main_in_reset(cycle, !rst_n);
+    taken.exit_edge = rst_n && cycle == main_release_cycle + RESET_EXIT_EDGES - 1;
+    #(DRIVE_DELAY);
+    s_axil_arvalid = 1'b0;
+  endtask
+
+  // Next response, with ready held low for a number of clk_lite edges
+  task automatic port_b(input int hold, output port_response_t response);
+    int count;
+    count = b_log.size();
+    s_axil_bready = 1'b0;
+    repeat (hold) @(posedge clk_lite);
+    #(DRIVE_DELAY);
+    s_axil_bready = 1'b1;
+    while (b_log.size() == count)
+      @(posedge clk_lite);
+    #(DRIVE_DELAY);
+    s_axil_bready = 1'b0;
+    response = b_log[count];
+  endtask
+
+  task automatic port_r(input int hold, output port_response_t response);
+    int count;
+    count = r_log.size();
+    s_axil_rready = 1'b0;
+    repeat (hold) @(posedge clk_lite);
+    #(DRIVE_DELAY);
+    s_axil_rready = 1'b1;
+    while (r_log.size() == count)
+      @(posedge clk_lite);
+    #(DRIVE_DELAY);
+    s_axil_rready = 1'b0;
+    response = r_log[count];
+  endtask
+
+  // SLVERR is due when the address handshake came in a main reset or a
+  // reset started after it and before the response was offered. OKAY is
+  // due otherwise, except at the edge where the domain leaves reset.
+  function automatic bit reset_met(input port_address_t taken, input port_response_t response);
+    foreach (main_reset_times[i])
+      if (main_reset_times[i] > taken.handshake && main_reset_times[i] < response.offered)
+        return 1'b1;
+    return 1'b0;
+  endfunction
+
+  task automatic judge_main_access(input string access, input port_address_t taken, input port_response_t response);
+    bit due;
+    due = taken.in_reset || reset_met(taken, response);
+    $display("%s: address at %0.3f ns (in reset %b), response %02b offered at %0.3f ns", access, taken.handshake,
+             taken.in_reset, response.resp, response.offered);
+    if (due && response.resp !== RESP_SLVERR)
+      fail($sformatf("%s answered %02b, SLVERR due (address handshake in a main reset %b, reset before the response %b)",
+                     access, response.resp, taken.in_reset, reset_met(taken, response)));
+    if (!due && !taken.exit_edge && response.resp !== RESP_OKAY)
+      fail($sformatf("%s answered %02b with no main reset around it", access, response.resp));
+  endtask
+
+  task automatic port_mode(input bit on);
+    if (on) begin
+      while (!axil_idle())
+        @(posedge clk_lite);
+      axil_held = 1'b1;
+      @(posedge clk_lite);
+      #(DRIVE_DELAY);
+    end else begin
+      s_axil_awvalid = 1'b0;
+      s_axil_wvalid = 1'b0;
+      s_axil_arvalid = 1'b0;
+      s_axil_bready = 1'b0;
+      s_axil_rready = 1'b0;
+      axil_held = 1'b0;
+    end
+  endtask
+
   // TAP DRIVER
   // TDO is sampled on the falling edge of tck, half a cycle after the rising
   // edge that launched it.
@@ -754,6 +954,7 @@ module talc_fcap_tb;
   logic [3:0] tap_instruction = 4'h1;
   longint tap_update_cycle = 0;
   bit tap_abort = 1'b0;
+  bit tap_stop_in_update = 1'b0;  // stop tck low after the falling edge in Update-IR
 
   task automatic tap_step(input logic tms_value, input logic tdi_value, output logic tdo_value);
     if (tap_abort) begin
@@ -828,7 +1029,13 @@ module talc_fcap_tb;
           if (request.lock)
             test_lock_event();
           tap_quiet(1'b1);
-          tap_quiet(1'b0);
+          if (tap_stop_in_update) begin
+            @(negedge tck);
+            tck_run = 1'b0;
+            tms = 1'b0;
+          end else begin
+            tap_quiet(1'b0);
+          end
           tap_instruction = request.data[3:0];
           tap_update_cycle = cycle;
           if (request.lock)
@@ -916,6 +1123,7 @@ module talc_fcap_tb;
   task automatic main_reset_assert();
     rst_n = 1'b0;
     main_reset_start_cycle = cycle;
+    main_reset_times.push_back($realtime);
     ports_closed = 1'b1;
     rx_held = 1'b0;
     model.now = cycle;

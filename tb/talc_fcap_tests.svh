@@ -135,6 +135,7 @@
     end
     wait_idle(10000, "workload");
     record_out_times = 1'b0;
+    bursts(hot);
 
     window_start = 500;
     window_end = measured - 500;
@@ -148,6 +149,39 @@
       if (model.flows[hot[i]].requests != 1)
         fail($sformatf("workload: hot flow %0d sent %0d miss requests", hot[i], model.flows[hot[i]].requests));
     check_counters("workload");
+  endtask
+
+  // Bursts of N back-to-back hits with G idle cycles between them, so that
+  // odd gaps start bursts in both phases
+  task automatic bursts(input int hot [$]);
+    int sizes [3] = '{2, 3, 6};
+    int gaps [3] = '{1, 2, 5};
+    int count;
+    int offered;
+    int taken;
+    foreach (sizes[i])
+      foreach (gaps[j]) begin
+        count = 6;
+        wait_idle(2000, "before bursts");
+        rate_stalls = 0;
+        rate_first = -1;
+        rate_last = -1;
+        rate_watch = 1'b1;
+        for (int b = 0; b < count; b++)
+          for (int p = 0; p < sizes[i]; p++)
+            send_packet_at(hot[(b * sizes[i] + p) % hot.size()], 64, 42, 64, (p == 0 && b > 0) ? gaps[j] : 0, 0);
+        wait_input_drained(2000);
+        rate_watch = 1'b0;
+        offered = 2 * sizes[i] * count + gaps[j] * (count - 1);
+        taken = int'(rate_last - rate_first + 1);
+        $display("bursts of %0d with %0d idle cycles: %0.0f Mpps offered, %0.0f Mpps taken, %0d stalls", sizes[i],
+                 gaps[j], sizes[i] * count * 1000.0 / (offered * period_ns),
+                 sizes[i] * count * 1000.0 / (taken * period_ns), rate_stalls);
+        if (rate_stalls > 0 || taken > offered)
+          fail($sformatf("bursts of %0d with %0d idle cycles: hdr_in_tready low in %0d cycles with a beat offered, %0d cycles for %0d",
+                         sizes[i], gaps[j], rate_stalls, taken, offered));
+      end
+    wait_idle(2000, "bursts");
   endtask
 
   // LATENCY
@@ -338,10 +372,10 @@
       fail($sformatf("flows not cached within %0d cycles", limit));
   endtask
 
-  // The ready outputs stay low until the domain leaves reset, at the second
+  // The ready outputs stay low until the domain leaves reset, at the fourth
   // rising edge of clk_lite after the release.
   task automatic watch_lite_release(input bit offered_at_once);
-    for (int edge_count = 1; edge_count <= 2; edge_count++) begin
+    for (int edge_count = 1; edge_count <= RESET_EXIT_EDGES; edge_count++) begin
       @(posedge clk_lite);
       if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
         fail($sformatf("AXI4-Lite ready high at clk_lite edge %0d after lite_rst_n was released", edge_count));
@@ -379,7 +413,7 @@
       watch_lite_release(variant < 3);
     join_none
     if (variant == 3)
-      repeat (2) @(posedge clk_lite);
+      repeat (RESET_EXIT_EDGES) @(posedge clk_lite);
 
     case (variant)
       0: begin
@@ -489,6 +523,311 @@
     join_none
   endtask
 
+  // Valid outputs held at a main reset
+  // Both valid outputs must hold until the next clk edge after rst_n falls
+  // and be 0 after it.
+  task automatic valid_outputs_at_reset();
+    int waited;
+    // Miss requests flow until a packet waits on header out.
+    out_ready_percent = 0;
+    miss_ready_percent = 100;
+    waited = 0;
+    while (hdr_out_tvalid !== 1'b1 && waited < 3000) begin
+      @(negedge clk);
+      waited++;
+    end
+    miss_ready_percent = 0;
+    while (!(hdr_out_tvalid === 1'b1 && miss_req_valid === 1'b1) && waited < 6000) begin
+      @(negedge clk);
+      waited++;
+    end
+    if (hdr_out_tvalid !== 1'b1 || miss_req_valid !== 1'b1) begin
+      fail("no packet and miss request held together on the outputs");
+      out_ready_percent = 70;
+      miss_ready_percent = 60;
+    end else begin
+      @(posedge clk);
+      #(period_ns * 0.25);
+      main_reset_assert();
+      #(0.001);
+      if (hdr_out_tvalid !== 1'b1 || miss_req_valid !== 1'b1)
+        fail($sformatf("1 ps after rst_n fell: hdr_out_tvalid %b miss_req_valid %b, both must hold to the next edge",
+                       hdr_out_tvalid, miss_req_valid));
+      @(posedge clk);
+      if (hdr_out_tvalid !== 1'b1 || miss_req_valid !== 1'b1)
+        fail($sformatf("at the clk edge after rst_n fell: hdr_out_tvalid %b miss_req_valid %b", hdr_out_tvalid,
+                       miss_req_valid));
+      #(DRIVE_DELAY);
+      if (hdr_out_tvalid !== 1'b0 || miss_req_valid !== 1'b0)
+        fail($sformatf("after the clk edge in rst_n: hdr_out_tvalid %b miss_req_valid %b", hdr_out_tvalid,
+                       miss_req_valid));
+      out_ready_percent = 70;
+      miss_ready_percent = 60;
+      repeat (3) @(posedge clk);
+      #(period_ns * 0.3);
+      main_reset_release();
+      recover_after_main_reset();
+    end
+  endtask
+
+  // Main-register accesses against main resets
+  // LEASE is cleared by rst_n, so a LEASE write that must have no effect
+  // leaves it reading zero.
+  task automatic lease_after(input string access, input bit kept, input logic [31:0] written);
+    port_address_t taken;
+    port_response_t response;
+    logic [31:0] data;
+    while (!rst_n || cycle < main_release_cycle + 24)
+      @(posedge clk);
+    @(posedge clk_lite);
+    #(DRIVE_DELAY);
+    port_ar(REG_LEASE, taken);
+    port_r(0, response);
+    data = response.data;
+    if (response.resp !== RESP_OKAY)
+      fail($sformatf("LEASE read after %s answered %02b", access, response.resp));
+    else if (kept && data !== 32'(model.lease))
+      fail($sformatf("LEASE reads %08h after %s, which must have no effect (expected %08h)", data, access,
+                     model.lease));
+    else if (!kept && data !== 32'(model.lease) && data !== written)
+      fail($sformatf("LEASE reads %08h after %s, neither old nor new", data, access));
+    model.lease = int'(data);
+  endtask
+
+  task automatic release_after(input int edges);
+    fork
+      begin
+        repeat (edges) @(posedge clk);
+        #(period_ns * 0.3);
+        main_reset_release();
+      end
+    join_none
+  endtask
+
+  // AW in a held reset, 2 to 6 cycles before the domain leaves it, W at
+  // that edge or later, or W first
+  task automatic address_before_exit(input int lead, input int w_after, input bit w_first);
+    port_address_t taken;
+    port_response_t response;
+    string access;
+    access = $sformatf("LEASE write, AW %0d cycles before the domain leaves reset", lead);
+    if (w_first)
+      access = {access, ", W first"};
+    else
+      access = {access, $sformatf(", W %0d cycles after it leaves", w_after)};
+    main_reset_assert();
+    repeat (10) @(posedge clk_lite);
+    #(DRIVE_DELAY);
+    // The next clk_lite edge is 2 cycles away and takes AW (or W first).
+    release_after(2 + lead - RESET_EXIT_EDGES);
+    if (w_first) begin
+      port_w(32'h330);
+      port_aw(REG_LEASE, taken);
+    end else begin
+      port_aw(REG_LEASE, taken);
+      repeat ((lead + w_after) / 2 - 1) @(posedge clk_lite);
+      #(DRIVE_DELAY);
+      port_w(32'h330);
+    end
+    port_b(0, response);
+    judge_main_access(access, taken, response);
+    lease_after(access, 1'b1, 32'h330);
+  endtask
+
+  // A held response with a main access behind it, both in a held reset
+  task automatic behind_held_response(input bit write);
+    port_address_t first;
+    port_address_t second;
+    port_response_t first_response;
+    port_response_t response;
+    string access;
+    access = write ? "LEASE write behind a held STAGE15 write in rst_n" : "LEASE read behind a held ID read in rst_n";
+    main_reset_assert();
+    repeat (4) @(posedge clk_lite);
+    #(DRIVE_DELAY);
+    release_after(12);
+    if (write) begin
+      fork
+        port_aw(REG_STAGE0 + 16'h3C, first);
+        port_w(32'h0BAD_F00D);
+      join
+      model.stage_write(15, 32'h0BAD_F00D, 4'hF);
+      fork
+        port_aw(REG_LEASE, second);
+        port_w(32'h40);
+        port_b(10, first_response);
+      join
+      port_b(0, response);
+    end else begin
+      port_ar(REG_ID, first);
+      fork
+        port_ar(REG_LEASE, second);
+        port_r(10, first_response);
+      join
+      port_r(0, response);
+    end
+    if (first_response.resp !== RESP_OKAY)
+      fail($sformatf("%s: the held access answered %02b", access, first_response.resp));
+    judge_main_access(access, second, response);
+    if (write)
+      lease_after(access, second.in_reset, 32'h40);
+  endtask
+
+  // A one-cycle rst_n pulse between the address and the response
+  task automatic pulse_inside_access(input int variant);
+    port_address_t taken;
+    port_address_t first;
+    port_response_t response;
+    port_response_t first_response;
+    string access;
+    while (!rst_n || cycle < main_release_cycle + 24)
+      @(posedge clk);
+    @(posedge clk_lite);
+    #(DRIVE_DELAY);
+    case (variant)
+      0: begin
+        access = "LEASE write, one-cycle rst_n between AW and W 12 cycles later";
+        port_aw(REG_LEASE, taken);
+        fork
+          begin
+            #(period_ns * 0.3 - DRIVE_DELAY);
+            main_reset_assert();
+            @(posedge clk);
+            #(period_ns * 0.3);
+            main_reset_release();
+          end
+          begin
+            repeat (5) @(posedge clk_lite);
+            #(DRIVE_DELAY);
+            port_w(32'h330);
+          end
+        join
+        port_b(0, response);
+      end
+      1: begin
+        access = "CTRL write, AW just before rst_n, W in its last cycle";
+        port_aw(REG_CTRL, taken);
+        fork
+          begin
+            #(period_ns * 0.3 - DRIVE_DELAY);
+            main_reset_assert();
+            repeat (2) @(posedge clk);
+            #(period_ns * 0.3);
+            main_reset_release();
+          end
+          port_w(32'h1);
+        join
+        port_b(0, response);
+      end
+      default: begin
+        access = "EPOCH read behind a held ID read, one-cycle rst_n";
+        port_ar(REG_ID, first);
+        fork
+          port_ar(REG_EPOCH, taken);
+          port_r(10, first_response);
+          begin
+            repeat (2) @(posedge clk_lite);
+            #(period_ns * 0.3);
+            main_reset_assert();
+            @(posedge clk);
+            #(period_ns * 0.3);
+            main_reset_release();
+          end
+        join
+        port_r(0, response);
+        if (first_response.resp !== RESP_OKAY)
+          fail($sformatf("%s: the held ID read answered %02b", access, first_response.resp));
+      end
+    endcase
+    judge_main_access(access, taken, response);
+    if (variant == 0)
+      lease_after(access, taken.in_reset, 32'h330);
+  endtask
+
+  // rst_n a quarter cycle after the clk edge before the response edge, and
+  // one edge earlier. The response edge is found first without a reset.
+  task automatic reset_before_response(input int variant);
+    port_address_t taken;
+    port_response_t response;
+    int response_edges;
+    string access;
+    logic [15:0] address;
+    logic [31:0] data;
+    address = variant == 0 ? REG_LEASE : variant == 1 ? REG_CTRL : REG_STATUS;
+    data = variant == 0 ? 32'h77 : 32'h1;
+    response_edges = 0;
+    for (int run = 0; run < 3; run++) begin
+      while (!rst_n || cycle < main_release_cycle + 24)
+        @(posedge clk);
+      if (run == 0 && variant == 0) begin
+        // LEASE back to its old value, so that the next write changes it
+        port_mode(1'b0);
+        csr_write(REG_LEASE, 32'(model.lease));
+        port_mode(1'b1);
+      end
+      @(posedge clk_lite);
+      #(DRIVE_DELAY);
+      if (run > 0)
+        fork
+          begin
+            repeat (response_edges - run + 2) @(posedge clk);
+            #(period_ns * 0.25);
+            main_reset_assert();
+            repeat (4) @(posedge clk);
+            #(period_ns * 0.3);
+            main_reset_release();
+          end
+        join_none
+      if (variant == 2) begin
+        port_ar(address, taken);
+        port_r(0, response);
+      end else begin
+        fork
+          port_aw(address, taken);
+          port_w(data);
+        join
+        port_b(0, response);
+      end
+      access = variant == 2 ? "STATUS read" : variant == 1 ? "CTRL write" : "LEASE write";
+      if (run == 0)
+        access = {access, ", rst_n high"};
+      else
+        access = {access, $sformatf(", rst_n a quarter cycle after edge %0d of %0d", response_edges - run,
+                                    response_edges)};
+      if (run == 0) begin
+        response_edges = int'((response.offered - taken.handshake) / period_ns);
+        if (response_edges < 3) begin
+          fail($sformatf("%s: response offered %0d edges after the address", access, response_edges));
+          response_edges = 3;
+        end
+      end
+      judge_main_access(access, taken, response);
+      if (variant == 0) begin
+        if (run == 0)
+          model.lease = 'h77;
+        lease_after(access, run == 0, 32'h77);
+      end
+    end
+  endtask
+
+  task automatic accesses_against_main_resets();
+    port_mode(1'b1);
+    for (int lead = 2; lead <= 6; lead += 2) begin
+      address_before_exit(lead, 0, 1'b0);
+      address_before_exit(lead, 6, 1'b0);
+    end
+    address_before_exit(4, 0, 1'b1);
+    behind_held_response(1'b0);
+    behind_held_response(1'b1);
+    for (int variant = 0; variant < 3; variant++)
+      pulse_inside_access(variant);
+    for (int variant = 0; variant < 3; variant++)
+      reset_before_response(variant);
+    port_mode(1'b0);
+    pulse_main_reset(4);
+    recover_after_main_reset();
+  endtask
+
   task automatic test_resets();
     int flows_list [$];
     word_t word0;
@@ -540,6 +879,7 @@
         recover_after_main_reset();
       end
     end
+    valid_outputs_at_reset();
 
     // Epoch and lease kept by lite_rst_n
     csr_write(REG_CTRL, 32'h4);
@@ -651,6 +991,7 @@
 
     background_stop = 1'b1;
     wait_idle(20000, "resets");
+    accesses_against_main_resets();
     check_counters("resets");
   endtask
 
@@ -980,6 +1321,108 @@
     fail("drain never done");
   endtask
 
+  // Drain against a packet waiting in the input stage
+  // Packet L is taken while it can get no slot or no miss entry. Drain done
+  // must read 0 until L has read its record. A COMMIT is written to L's
+  // record once drain done reads 1, and L must still leave with the old word.
+  // The input stage may refuse L, and L is then outside the snapshot.
+  task automatic wait_beat1(input longint count, input string when, output bit taken);
+    int waited;
+    waited = 0;
+    while (packets_accepted < count && waited < 400) begin
+      @(posedge clk);
+      waited++;
+    end
+    taken = packets_accepted >= count;
+    if (!taken)
+      $display("%s: packet L not taken before the DRAIN write, nothing to check", when);
+  endtask
+
+  task automatic drain_while_waiting(input int late, input bit commit, input bit in_snapshot, input string when);
+    logic [31:0] status;
+    bit done_seen;
+    done_seen = 1'b0;
+    for (int poll = 0; poll < 6 && in_snapshot && !done_seen; poll++) begin
+      read_status(status);
+      $display("%s: STATUS %08h while packet L waits for its fill", when, status);
+      if (status[2]) begin
+        done_seen = 1'b1;
+        fail($sformatf("%s: drain done reads 1 while packet L waits for its fill", when));
+      end
+    end
+    if (commit && done_seen) begin
+      stage_word(stim.marker_record(8));
+      csr_write(REG_COMMIT, 32'h7C);
+    end
+    void'(release_answer(late, cycle + 2));
+    answers_held = 1'b0;
+    drain(5000);
+    if (commit && in_snapshot && !done_seen) begin
+      stage_word(stim.marker_record(8));
+      csr_write(REG_COMMIT, 32'h7C);
+    end
+    wait_idle(3000, when);
+  endtask
+
+  // (a) 64 slots full behind a held miss
+  task automatic drain_snapshot_full_slots(input int hot [$]);
+    int head;
+    int late;
+    longint accepted;
+    longint sent;
+    bit in_snapshot;
+    string when;
+    when = "drain with 64 slots full";
+    load_marker('h7C, 6);
+    head = stim.new_flow(unused_set(), 'h70, 0);
+    late = stim.new_flow(unused_set(), 'h7C, 0);
+    answers_held = 1'b1;
+    accepted = packets_accepted;
+    sent = model.packets_out_total;
+    send_packet_at(head, 64, 42, 64, 0, 0);
+    for (int i = 0; i < 63; i++)
+      send_packet_at(hot[i % hot.size()], 64, 42, 64, 0, 0);
+    send_packet_at(late, 64, 42, 64, 0, 0);
+    wait_beat1(accepted + 65, when, in_snapshot);
+    csr_write(REG_CTRL, 32'h8);
+    void'(release_answer(head, cycle + 2));
+    for (int waited = 0; waited < 2000 && model.packets_out_total < sent + 64; waited++)
+      @(posedge clk);
+    wait_request(late, 2000);
+    drain_while_waiting(late, 1'b1, in_snapshot, when);
+  endtask
+
+  // (b) every miss entry live
+  task automatic drain_snapshot_full_misses();
+    int pending [$];
+    int late;
+    longint accepted;
+    longint base;
+    bit in_snapshot;
+    string when;
+    when = "drain with every miss entry live";
+    answers_held = 1'b1;
+    accepted = packets_accepted;
+    base = requests_seen;
+    for (int i = 0; i < 16; i++) begin
+      pending.push_back(stim.new_flow(unused_set(), 'h70, 0));
+      send_packet_at(pending[i], 64, 42, 64, 0, 0);
+    end
+    late = stim.new_flow(unused_set(), 'h70, 0);
+    send_packet_at(late, 64, 42, 64, 0, 0);
+    wait_requests_total(base + 16, 2000);
+    wait_beat1(accepted + 17, when, in_snapshot);
+    csr_write(REG_CTRL, 32'h8);
+    base = fills_sent;
+    foreach (pending[i])
+      void'(release_answer(pending[i], cycle + 2 + 2 * i));
+    for (int waited = 0; waited < 2000 && fills_sent < base + 16; waited++)
+      @(posedge clk);
+    repeat (20) @(posedge clk);
+    wait_request(late, 2000);
+    drain_while_waiting(late, 1'b0, in_snapshot, when);
+  endtask
+
   task automatic test_control();
     int a_flows [$];
     int b_flows [$];
@@ -1079,6 +1522,9 @@
     wait_idle(2000, "flushed after a drain");
     foreach (d_flows[i])
       expect_requests(d_flows[i], 1, "flushed after a drain");
+
+    drain_snapshot_full_slots(d_flows);
+    drain_snapshot_full_misses();
 
     // Lease against entry age
     for (int i = 0; i < 4; i++)
@@ -1362,7 +1808,14 @@
     stop_traffic("before MBIST_RUN");
 
     // MBIST_RUN to the end
+    // It is entered with tck stopped low after the falling edge in
+    // Update-IR, where the instruction takes effect.
+    tap_stop_in_update = 1'b1;
     tap_instruction_locking(4'h3);
+    tap_stop_in_update = 1'b0;
+    repeat (300) @(posedge clk);
+    expect_status(32'hB, 32'hA, "MBIST_RUN with tck stopped in Update-IR");
+    tck_run = 1'b1;
     repeat (40) @(posedge clk);
     expect_status(32'hB, 32'hA, "during MBIST_RUN");
     tap_ir(4'h4, captured);
