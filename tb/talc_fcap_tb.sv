@@ -148,7 +148,7 @@ module talc_fcap_tb;
 
   task automatic fail(input string reason);
     bench_errors++;
-    if (bench_errors <= 40)
+    if (bench_errors <= 200)
       $display("BENCH FAIL: cycle %0d: %s", cycle, reason);
   endtask
 
