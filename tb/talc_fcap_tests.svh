@@ -537,7 +537,8 @@
       waited++;
     end
     miss_ready_percent = 0;
-    while (!(hdr_out_tvalid === 1'b1 && miss_req_valid === 1'b1) && waited < 6000) begin
+    while (!(hdr_out_tvalid === 1'b1 && miss_req_valid === 1'b1 && !hdr_out_tready && !miss_req_ready)
+           && waited < 6000) begin
       @(negedge clk);
       waited++;
     end
@@ -872,6 +873,11 @@
               axil_read(REG_CNT_PKT_OUT, data, resp);
           join_none
           repeat (3) @(posedge clk);
+        end else if (point == 9) begin
+          // Header in refuses a beat only once the slots are full.
+          out_ready_percent = 0;
+          wait_reset_point(point, 3000);
+          out_ready_percent = 70;
         end else begin
           wait_reset_point(point, 3000);
         end
