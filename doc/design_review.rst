@@ -6,7 +6,10 @@ readers who had no part in it. They worked concrete cases through it and
 reported only faults that they could show. Rows 1 to 15 come from that
 review. Rows 16 to 21 come from the second review, of the unit contract in
 the Microarchitecture notes, whose fixes are now in that contract. Row 22
-was found after the RTL was written.
+was found after the RTL was written, and rows 23 to 29 after the layout
+had been signed off (run r28). Rows 23 to 29 changed the reset structure,
+the register port, the TAP and the input stage, and are laid out in run
+r29.
 
 Severity is *blocker* (the block fails its function or rate), *major*
 (a case that the block must handle fails, or a budget is broken) or
@@ -275,3 +278,81 @@ Severity is *blocker* (the block fails its function or rate), *major*
        handshake); control run (a record replaced with
        the withdrawal, flush and drain sequence); miss-pipeline model, case
        MP-9
+   * - 23
+     - The reset synchronizer's output fell asynchronously and drove every
+       flop's synchronous reset, so the flops of one bundle could take the
+       reset at different edges. ``lite_rst_n`` just before the edge that
+       loads a COMMIT request could leave ``request_q`` set with a code of
+       CTRL and data 0x0006, and the main domain then flushed and advanced
+       the epoch; a main reset could write the staged word to action-store
+       word 0.
+     - major
+     - Each ``reset_sync`` gives its domain's reset from a two-flop chain
+       behind the cleared stages, so the assertion reaches every flop at
+       one edge as a timed path. A fast copy falls at once and reaches only
+       the ready outputs and single-bit flops. The domain leaves reset at
+       the fourth edge after the release.
+     - reset-paths check (fails on the netlist of commit cf7500a, where
+       the main reset reached 2,468 endpoints outside its list); resets run
+   * - 24
+     - A main-register access whose address handshake came in a main
+       reset, or that a reset met before its response, answered OKAY and
+       took effect when it waited in the AW, W or AR buffers, behind a held
+       response, or when the reset came in the cycle before the response.
+     - major
+     - Each buffered address entry and the request in flight carry an
+       error bit set by the fast copy of ``rst_n``. A flagged entry sends
+       no request and answers SLVERR, and the response's SLVERR also takes
+       the fast copy at the response edge.
+     - resets run (AW and W apart and in either order, held responses, a
+       one-cycle ``rst_n`` between AW and W, ``rst_n`` a quarter cycle
+       after each of the two edges before the response)
+   * - 25
+     - ``hdr_out_tvalid`` was ANDed with the reset and fell between clock
+       edges, while ``miss_req_valid`` held to the next edge.
+     - minor
+     - Both valid flops are cleared through their D input by the fast
+       copy, so they fall at the next edge, and the outputs come from
+       flops alone.
+     - resets run (both valids held at a reset a quarter cycle after an
+       edge; the port monitor allows no output but the readies, ``tdo`` and
+       ``scan_out`` to change between edges)
+   * - 26
+     - The TAP loaded the instruction, ``test_mode`` and ``bist_enable`` on
+       the rising edge of ``tck`` that leaves Update-IR, so with ``tck``
+       stopped low in Update-IR an MBIST_RUN never started.
+     - minor
+     - The update flops load on the falling edge of ``tck`` in Update-IR
+       and clear on the falling edge in Test-Logic-Reset, as IEEE 1149.1
+       gives.
+     - tap run (MBIST_RUN with ``tck`` stopped after the falling edge in
+       Update-IR)
+   * - 27
+     - The drain snapshot counted only packets holding a slot, so a packet
+       whose beats were taken but that waited in the input stage for a
+       slot or a miss entry left the snapshot, and a COMMIT after drain done
+       rewrote it.
+     - major
+     - ``hdr_rx`` counts the complete packets that wait in the input stage,
+       and the snapshot adds them.
+     - control run (64 slots full, and every miss entry live, each with a
+       COMMIT at the waiting packet's record after drain done)
+   * - 28
+     - Bursts separated by an odd number of idle cycles stalled
+       ``hdr_in_tready`` once a burst, because a packet whose beat 1 waits
+       a cycle for its issue phase filled the two-entry boundary buffer
+       (bursts of 2 with 1 idle cycle offered at 424 Mpps were taken at
+       355 Mpps).
+     - major
+     - The input stage has a third boundary register, and its ready flop
+       falls only when all three will be full.
+     - workload run (bursts of 2, 3 and 6 with 1, 2 and 5 idle cycles, taken
+       rate equal to the offered rate)
+   * - 29
+     - With the reset's two-flop chain, the chain's flops joined the scan
+       chains, and shifted values reset the ``test_mode`` synchronizer,
+       which gates ``scan_out``: every chain failed the scan-shift check on
+       a placed netlist.
+     - major
+     - The chains of the reset synchronizers stay out of the scan chains.
+     - scan-shift check on the final netlist (run r29)
