@@ -350,6 +350,11 @@ All signals below are in the ``clk`` domain unless named otherwise.
 ``lk_key[319:0]``, ``lk_hash[31:0]``, ``lk_meta[63:0]`` in the cycle before
 a phase A cycle, so that the key-store read happens in phase A.
 ``lk_hold`` (level) from the lookup stops ``hdr_rx`` (no free miss entry).
+``hdr_rx`` holds up to three beats at its boundary, so a packet whose beat
+1 waits a cycle for its issue phase does not stop the next beat 0, and its
+ready flop falls only when all three entries will be full. It gives
+``csr_axil`` the count of complete packets that have not issued
+(``rx_pending[1:0]``) for the drain snapshot.
 
 ``flow_lookup`` with ``miss_tracker``: reserve, full-key compare with every
 live entry, confirm, waiter join, request and fill intake, as the Miss and
@@ -383,7 +388,10 @@ behind the output register, so it sends two beats a packet back to back.
 ``ports_open`` (level), ``flush`` (pulse, clears the valid bits),
 ``epoch[15:0]``, ``lease[15:0]`` and the commit interface, and takes
 event pulses for its counters. Its main-domain registers are reset by
-``rst_n`` only.
+``rst_n`` only. Each buffered AW and AR entry, and the request in flight,
+carries an error bit that the fast copy of ``rst_n`` sets. A flagged entry
+sends no request and answers SLVERR, and a response also answers SLVERR
+when the fast copy is low at its edge.
 
 ``jtag_tap`` (``tck``) gives ``test_mode`` and ``bist_enable`` (levels);
 ``mbist_ctrl`` (``clk``) runs March C- over the 14 wrappers over a
