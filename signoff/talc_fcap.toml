@@ -54,6 +54,12 @@ reason = "lockup latches where a scan chain passes from the clk tree to the clk_
 registers = ["u_egress.u_shifter.capture_shift*", "u_egress.g_slot[0].u_slot.window*"]
 reason = "synthesis re-encodes the four quarter copies of the shifter's registered shift amount (bit 6 of each copy has no partner in the netlist), so these registers and the first slot's window, which that amount selects, have no one-to-one partner in the netlist; the equivalence check proves the netlist equal to the RTL at every output"
 
+# CONSTANT OUTPUTS
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the register port answers only OKAY (00) or SLVERR (10), so bit 0 of each response is tied to 0"
+
 # UNREAD INPUTS
 [[allow]]
 what = "unread_input"
