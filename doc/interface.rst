@@ -206,8 +206,9 @@ outside.
 
 Every output comes from a flop, except the ready outputs
 (``hdr_in_tready``, ``fill_ready``, ``s_axil_awready``, ``s_axil_wready``,
-``s_axil_arready``), which are also ANDed with their domain's synchronized
-reset, and ``scan_out``.
+``s_axil_arready``), which are also ANDed with a copy of their domain's
+reset that falls at once, ``scan_out``, and bit 0 of ``s_axil_bresp`` and
+``s_axil_rresp``, which is always 0 (the responses are OKAY or SLVERR).
 
 Clocks and resets
 -----------------
