@@ -9,10 +9,8 @@ and replaces its read data with a scan-loaded value, so that no macro is a
 black box to scan.
 
 The figures below name the run that made them. Chain figures come from
-the layout of run r15 (commit 665741f), whose chain file is
-``build/flow/scan_chains.tsv`` of that run. Main's signed-off layout (run
-r28) has the same chain counts and lengths (16 chains of 2,089 to 2,090
-flops, 3 lockup latches).
+the layout of run r29, whose chain file is ``build/flow/scan_chains.tsv``
+of that run.
 
 Scan chains
 -----------
@@ -27,20 +25,20 @@ height of its band.
 .. list-table::
    :header-rows: 1
 
-   * - Figure (run r15)
+   * - Figure (run r29)
      - Value
    * - Scan flops
-     - 33,427
+     - 34,338
    * - Chain length
-     - 2,089 flops (chains 5, 10 and 15 have 2,090), 0.05% apart
+     - 2,146 flops (chains 7 and 15 have 2,147), 0.05% apart
    * - Lockup latches
-     - 3, one each in chains 5, 7 and 8
+     - 5, one each in chains 4 to 8
    * - Scan flops on the ``clk_lite`` tree
-     - 713
+     - 717
    * - Clock gates
-     - 181
+     - 182
    * - Flops left out of the chains
-     - 57
+     - 59
 
 Within a band, the flops of the ``clk`` tree come first and those of the
 ``clk_lite`` tree after them, so a chain crosses from one tree to the other
@@ -95,8 +93,8 @@ Shift timing
 The tester drives ``clk`` and ``clk_lite`` alike at 10 ns, rising
 together, and the scan ports have 5 ns of the period outside the block.
 This is the ``shift`` mode of the constraints, with ``test_mode`` held at 1
-and ``scan_en`` free. One load of the longest chain takes 2,090 cycles, or
-20.9 us. The chains were ordered for hold, and sign-off timed the shift
+and ``scan_en`` free. One load of the longest chain takes 2,147 cycles, or
+21.5 us. The chains were ordered for hold, and sign-off timed the shift
 mode with the functional ones. In run r14 the worst hold slack at the fast
 corner was +9.2 ps over every mode, shift included. In run r13 the shift
 setup slack at the slow corner was +728.6 ps.
