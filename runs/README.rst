@@ -9,7 +9,8 @@ extracted parasitics, where the row says so. Each row's record gives the
 cause, the fix and the figures before and after. The pictures are made by
 ``make picture`` and scaled down. ``signoff.csv`` holds the headline
 figures that the sign-off command's ``--record`` option wrote, committed
-as written: those of the whole run r28.
+as written: those of the whole run r28 (run r29 did not reach its
+record).
 
 .. list-table::
    :header-rows: 1
@@ -364,3 +365,17 @@ as written: those of the whole run r28.
      - 23,486
      - 143,290 placed (census)
      - `r28_port_skew.rst <r28_port_skew.rst>`_
+   * - r29
+     - 622bb30
+     - whole sign-off with ``--record`` in a clean clone, after the RTL
+       repairs of Design review rows 23 to 29: 26 checks pass, none fail,
+       port audits, faults and record still running at the session's end,
+       no verdict; hand-off check misses 1.0 ps by 0.2 ps on ``tck`` at FF
+     - +28.0 (ECO stage, func SS)
+     - 0
+     - +1.6 (ECO stage, every mode, FF)
+     - 0
+     - 0 (router); sign-off DRC passes
+     - not read
+     - 144,811 placed (census)
+     - `r29_repairs.rst <r29_repairs.rst>`_
