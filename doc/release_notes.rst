@@ -9,34 +9,28 @@ against sign-off, and what is known to be missing or weak.
 Status
 ------
 
-Release 1.0 is not made yet, so these notes describe a candidate. The
-release run r27, ``make signoff SIGNOFF_ARGS=--release`` from a clean
-clone of commit cddf458, reached a verdict for the first time: SIGNOFF
-FAIL, with 28 checks and the own checks passing. The port skew of ``clk``
-at SS was 49.8 ps against the specification's 47.15 ps on four header-in
-registers, and the record's count of excepted endpoints (198) differed
-from the one that ``runs/signoff.csv`` held from run r13 (192). The clock
-tree now moves port registers that arrive late (commits 4c03c18 and
-79c36d3), and run r28, ``make signoff SIGNOFF_ARGS=--record`` from a
-clean clone of commit 79c36d3, gave SIGNOFF PASS with the own checks
-passing, the port audits included. The release is made when a release
-run from a clean clone of main gives SIGNOFF PASS with the own checks
-passing and ``signoff/pending`` empty.
+Release 1.0 is not made, so these notes describe a candidate. After the
+signed-off layout of run r28, seven faults of the RTL were repaired
+(Design review, rows 23 to 29) and the block was laid out again. Run r29,
+``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 8b96cf8
+fast-forwarded to commit 622bb30, gave no verdict before the session's end: 26 checks of the sign-off command passed and none failed, with the four port audits, the faults and the record still running, and the own checks not run (runs/README.rst, r29). The hand-off check fails on r29's views by 0.2 ps over its 1.0 ps bound on the tck group at FF. The
+release is made when a release run from a clean clone of main gives
+SIGNOFF PASS with the own checks passing and ``signoff/pending`` empty.
 
 What the release holds
 ----------------------
 
-The release is built from main at or after commit 79c36d3, whose RTL,
+The release is built from main at or after commit 622bb30, whose RTL,
 constraints, flow and settings the later commits leave unchanged. Its RTL
-is the RTL frozen at commit 8af9560 with one later change, the ``tdo``
-flop cleared by ``trst_n`` (commit 665741f). Since the layout of run r13
-the flow has changed in three ways: the scan stitch keeps the flops of each
-clock gate together (run r14), an ECO stage after the route times every
-mode at both corners on sign-off's extraction and repairs what fails (run
-r18), hold repair pads each end up to its margin and no further, on
-estimates that follow the kit's extraction rules (run r19), and the clock
-tree moves port registers that arrive late to an earlier net (run r28).
-On main's layout the ECO stage found nothing to repair.
+is the RTL frozen at commit 8af9560 with the ``tdo`` flop cleared by
+``trst_n`` (commit 665741f) and the repairs of the Design review's rows 23
+to 29: the reset synchronizers' two-flop chains and fast copies, the
+register port's error bits, the valid outputs' reset, the TAP's
+falling-edge update, the drain snapshot of the input stage and the third
+input register. The flow has the scan order by clock gate (run r14), the
+ECO stage (run r18), the hold repair of run r19 and the port register
+move of the clock tree (run r28). On the layout of run r29 the ECO stage
+found nothing to repair.
 
 ``make handoff`` writes, into ``build/handoff``:
 
@@ -53,8 +47,11 @@ that it has passed, and the Test notes describe the STIL and SVF.
 Figures
 -------
 
-Each figure comes from run r28 on main's final layout, unless it names
-another run.
+Each figure comes from run r28, on the signed-off layout before the
+repairs, unless it names another run. Run r29's finished checks give
++28.0 ps setup and +1.6 ps hold (the ECO stage on sign-off's extraction),
+144,811 placed cells with 3,115 hold delay cells, and 1.86% and 1.73%
+static IR drop.
 
 .. list-table::
    :header-rows: 1
