@@ -13,7 +13,7 @@ Release 1.0 is not made, so these notes describe a candidate. After the
 signed-off layout of run r28, seven faults of the RTL were repaired
 (Design review, rows 23 to 29) and the block was laid out again. Run r29,
 ``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 8b96cf8
-fast-forwarded to commit 622bb30, gave no verdict before the session's end: 26 checks of the sign-off command passed and none failed, with the four port audits, the faults and the record still running, and the own checks not run (runs/README.rst, r29). The hand-off check fails on r29's views by 0.2 ps over its 1.0 ps bound on the tck group at FF. The
+fast-forwarded to commit 622bb30, had no verdict when these notes were written: 26 checks of the sign-off command passed and none failed, with the four port audits, the faults and the record still running, and the own checks not run (run r29's record). The hand-off check fails on r29's views by 0.2 ps over its 1.0 ps bound on the tck group at FF. The
 release is made when a release run from a clean clone of main gives
 SIGNOFF PASS with the own checks passing and ``signoff/pending`` empty.
 

@@ -369,7 +369,7 @@ record).
      - 622bb30
      - whole sign-off with ``--record`` in a clean clone, after the RTL
        repairs of Design review rows 23 to 29: 26 checks pass, none fail,
-       port audits, faults and record still running at the session's end,
+       port audits, faults and record still running when recorded,
        no verdict; hand-off check misses 1.0 ps by 0.2 ps on ``tck`` at FF
      - +28.0 (ECO stage, func SS)
      - 0

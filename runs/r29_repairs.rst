@@ -44,7 +44,7 @@ Causes and fixes
 The new reset-paths check lists what each reset's asynchronous assertion
 reaches without passing a flop. On the synthesized netlist of commit
 cf7500a it fails (the main reset reached 2,468 endpoints outside its list,
-the AXI4-Lite reset 729 of 733); on this run's final netlist it passes.
+the AXI4-Lite reset 729 of 733); on this run's synthesized netlist it passes.
 
 Flow
 ----
@@ -184,8 +184,8 @@ Not done
 
 - The run had no verdict when this record was written: the four port
   audits at SS (clocks, sdc, constrained, exceptions), faults and record
-  were still running, and the own checks had not run. The session's end
-  stops the run.
+  were still running, and the own checks had not run. The run was
+  stopped there.
 - This is a ``--record`` run, not a release run, and ``runs/signoff.csv``
   still holds r28's figures.
 - The hand-off check fails by 0.2 ps on the ``tck`` group at FF (above).
