@@ -275,7 +275,8 @@ signoff: gds views synth handoff
 	exit $$status
 
 # Each own check logs into build/own, and the summary gives the last result
-# line of each. A check without one has failed.
+# line of each. A check passes only with exit status 0 and a result line
+# that counts no failure.
 own-checks: $(FINAL).odb stil svf
 	@rm -rf $(OWN_DIR) && mkdir -p $(OWN_DIR)
 	@failed=0; \
@@ -288,7 +289,7 @@ own-checks: $(FINAL).odb stil svf
 	echo "own checks on $(FINAL):"; \
 	for check in $(OWN_CHECKS); do \
 	  line=$$(grep -E '^[0-9]+ passed, [0-9]+ failed$$' $(OWN_DIR)/$$check.log | tail -1); \
-	  if [ "$$(cat $(OWN_DIR)/$$check.status)" = 0 ] && [ -n "$$line" ]; then \
+	  if [ "$$(cat $(OWN_DIR)/$$check.status)" = 0 ] && echo "$$line" | grep -qE '^[1-9][0-9]* passed, 0 failed$$'; then \
 	    echo "PASS  $$check  $$line"; \
 	  else \
 	    echo "FAIL  $$check  $${line:-no result}, see $(OWN_DIR)/$$check.log"; \

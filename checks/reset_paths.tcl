@@ -40,7 +40,9 @@ set allowed {
 set passed 0
 set failed 0
 foreach sync {u_rst_main u_rst_lite} {
-  set stages [get_cells -quiet "$sync.stages*"]
+  # The tie cells on the first stage's D and on the stages' set pins take
+  # the first stage's name, so only the flops count.
+  set stages [get_cells -quiet -filter "ref_name =~ DFF*" "$sync.stages*"]
   if {[llength $stages] != 2} {
     puts "FAIL $sync: [llength $stages] asynchronously cleared stages found, 2 expected"
     incr failed
@@ -85,3 +87,6 @@ foreach sync {u_rst_main u_rst_lite} {
   }
 }
 puts "$passed passed, $failed failed"
+if {$failed} {
+  exit 1
+}
