@@ -9,8 +9,8 @@ extracted parasitics, where the row says so. Each row's record gives the
 cause, the fix and the figures before and after. The pictures are made by
 ``make picture`` and scaled down. ``signoff.csv`` holds the headline
 figures that the sign-off command's ``--record`` option wrote, committed
-as written: those of the whole run r28 (run r29 did not reach its
-record).
+as written: those of the whole run r28 (runs r29 and r30 did not reach
+their record).
 
 .. list-table::
    :header-rows: 1
@@ -368,7 +368,8 @@ record).
    * - r29
      - 622bb30
      - whole sign-off with ``--record`` in a clean clone, after the RTL
-       repairs of Design review rows 23 to 29: 26 checks pass, none fail,
+       repairs of Design review rows 23 to 29: 23 checks pass, 3 not
+       applicable, none fail,
        port audits, faults and record still running when recorded,
        no verdict; hand-off check misses 1.0 ps by 0.2 ps on ``tck`` at FF
      - +28.0 (ECO stage, func SS)
@@ -379,3 +380,18 @@ record).
      - not read
      - 144,811 placed (census)
      - `r29_repairs.rst <r29_repairs.rst>`_
+   * - r30
+     - 4689f8d
+     - whole sign-off with ``--record`` in a clean clone, r29's final
+       DEF and netlist rebuilt exactly: 23 checks pass, 3 not applicable, none fail,
+       port audits still running when recorded, no verdict; faults pass
+       alone; own checks pass once the reset-paths check's false pass is
+       fixed (67f0f4f); hand-off check as r29
+     - +28.0 (ECO stage, func SS)
+     - 0
+     - +1.6 (ECO stage, every mode, FF)
+     - 0
+     - 0 (router); sign-off DRC passes
+     - not read
+     - 144,811 placed (census)
+     - `r30_repaired_signoff.rst <r30_repaired_signoff.rst>`_
