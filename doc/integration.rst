@@ -248,8 +248,8 @@ Hand-off views
 ``make handoff`` writes every view from the final layout, the checkpoint
 of the ECO stage, into ``build/handoff``. Release 1.0's views come from
 the build of its release run, which is not made yet. The last views
-checked are those of run r29 on main's repaired layout, where the check
-fails by 0.2 ps on the ``tck`` group at FF (the two timers' reconvergence
+checked are those of runs r29 and r30 on main's repaired layout, where the
+check fails by 0.2 ps on the ``tck`` group at FF (the two timers' reconvergence
 credit on paths launched on the falling edge of ``tck``), and those of run
 r28, where it passed.
 

@@ -11,9 +11,14 @@ Status
 
 Release 1.0 is not made, so these notes describe a candidate. After the
 signed-off layout of run r28, seven faults of the RTL were repaired
-(Design review, rows 23 to 29) and the block was laid out again. Run r29,
-``make signoff SIGNOFF_ARGS=--record`` in a clean clone of commit 8b96cf8
-fast-forwarded to commit 622bb30, had no verdict when these notes were written: 26 checks of the sign-off command passed and none failed, with the four port audits, the faults and the record still running, and the own checks not run (run r29's record). The hand-off check fails on r29's views by 0.2 ps over its 1.0 ps bound on the tck group at FF. The
+(Design review, rows 23 to 29) and the block was laid out again. Two
+whole sign-off runs with ``--record`` on the repaired layout, r29 and r30,
+had no verdict when they were recorded: in each, 23 checks of the sign-off
+command passed, 3 were not applicable and none failed, with the port
+audits at SS and the checks that wait on them still running. The faults
+check passed in a run of its own, and the own checks pass on run r30's
+final netlist and layout. The hand-off check fails on the views of both
+runs by 0.2 ps over its 1.0 ps bound on the ``tck`` group at FF. The
 release is made when a release run from a clean clone of main gives
 SIGNOFF PASS with the own checks passing and ``signoff/pending`` empty.
 
@@ -48,10 +53,11 @@ Figures
 -------
 
 Each figure comes from run r28, on the signed-off layout before the
-repairs, unless it names another run. Run r29's finished checks give
-+28.0 ps setup and +1.6 ps hold (the ECO stage on sign-off's extraction),
-144,811 placed cells with 3,115 hold delay cells, and 1.86% and 1.73%
-static IR drop.
+repairs, unless it names another run. On the repaired layout, runs r29
+and r30 give +28.0 ps setup and +1.6 ps hold (the ECO stage on sign-off's
+extraction), 144,811 placed cells with 3,115 hold delay cells, 1.86% and
+1.73% static IR drop, 16 chains of 2,146 to 2,147 flops with 17 of 17 from
+the STIL, and 240 of 240 from the SVF (run r30's own checks).
 
 .. list-table::
    :header-rows: 1

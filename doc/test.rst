@@ -10,7 +10,8 @@ black box to scan.
 
 The figures below name the run that made them. Chain figures come from
 the layout of run r29, whose chain file is ``build/flow/scan_chains.tsv``
-of that run.
+of that run. Run r30 built the same layout and passed the scan shift and
+March C- simulations on it.
 
 Scan chains
 -----------
