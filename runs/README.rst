@@ -9,8 +9,7 @@ extracted parasitics, where the row says so. Each row's record gives the
 cause, the fix and the figures before and after. The pictures are made by
 ``make picture`` and scaled down. ``signoff.csv`` holds the headline
 figures that the sign-off command's ``--record`` option wrote, committed
-as written: those of the whole run r28 (runs r29 and r30 did not reach
-their record).
+as written: those of the whole run r31.
 
 .. list-table::
    :header-rows: 1
@@ -395,3 +394,17 @@ their record).
      - not read
      - 144,811 placed (census)
      - `r30_repaired_signoff.rst <r30_repaired_signoff.rst>`_
+   * - r31
+     - 08c6555
+     - whole sign-off with ``--record`` in a clean clone, r29's final
+       DEF and netlist rebuilt exactly: SIGNOFF PASS, 29 checks pass, five
+       not applicable; own checks pass; port skew of ``clk`` 31.6 ps;
+       whole target 3 h 10 min
+     - +28.0 (sign-off, func SS)
+     - 0
+     - +1.6 (sign-off, every mode, FF)
+     - 0
+     - 0 (router); DRC passes (92,585 markers in stock-block rules)
+     - 23,826
+     - 144,811 placed (census)
+     - `r31_repaired_signoff_pass.rst <r31_repaired_signoff_pass.rst>`_
