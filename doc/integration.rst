@@ -248,7 +248,7 @@ Hand-off views
 ``make handoff`` writes every view from the final layout, the checkpoint
 of the ECO stage, into ``build/handoff``. Release 1.0's views come from
 the build of its release run, which is not made yet. The last views
-checked are those of runs r29 and r30 on main's repaired layout, where the
+checked are those of run r31 on main's repaired layout, where the
 check fails by 0.2 ps on the ``tck`` group at FF (the two timers' reconvergence
 credit on paths launched on the falling edge of ``tck``), and those of run
 r28, where it passed.
@@ -337,26 +337,22 @@ at the block's ports is in ``talc_fcap_shift.sdc``. One set of extraction
 rules serves both corners, so both models read the same SPEF.
 
 The models were timed against the routed block in the same port context
-(``make handoff-check``, run r24, and again on the views of run r28,
-where they agree within 3.8 ps outside the resets and header-in hold is
-1.8 ps (SS) and 1.3 ps (FF) on the optimistic side). The figures below are
-r24's. Outside the resets they agree within
-4.2 ps at both corners. A model is the optimistic side by at most 0.9 ps
-at the header-out, miss and fill and AXI4-Lite ports and on header-in
-setup, by 3.4 ps at the TAP, and on header-in hold by 3.7 ps at SS and
-1.9 ps at FF, where the
-block itself has 7.6 ps of slack at FF. The chip should therefore keep
-4 ps of hold margin on the header-in inputs when it times them through
-the fast model.
+(``make handoff-check`` on the views of run r31). Outside the resets they
+agree within 1.8 ps at both corners. A model is on the optimistic side by
+at most 1.3 ps (TAP output hold at SS), and on header-in hold it is 0.3 ps
+(SS) and 0.4 ps (FF) on the pessimistic side, where the block itself has
+9.6 ps of slack at FF. The views of runs r24 and r28 were up to 3.7 ps
+optimistic on header-in hold, so the chip should keep 2 ps of hold margin
+at every interface when it times the block through the models.
 
 The reset inputs are the exception. The block bounds ``rst_n`` and
 ``lite_rst_n`` by a max delay of one ``clk`` period (943 ps) from the port
 to their synchronizers, and ``trst_n`` by 10 ns, both ignoring clock
-latency. The routed block meets them with 755 ps of slack at SS and
-848 ps at FF on the ``rst_n`` and ``lite_rst_n`` paths. The models can
+latency. The routed block meets them with 905 ps of slack at SS and
+926 ps at FF in the hand-off check's port context (run r31). The models can
 express these paths only as recovery checks against the clock pin, with
-the block's clock latency folded in, and then report 362 ps (SS) and
-196 ps (FF) more slack than the block has. The resets are asynchronous and
+the block's clock latency folded in, and then report 346 ps (SS) and
+195 ps (FF) more slack than the block has. The resets are asynchronous and
 are synchronized inside the block, so the chip times its reset network to
 the block's ports by its own rules and does not rely on the models'
 reset arcs.

@@ -11,16 +11,13 @@ Status
 
 Release 1.0 is not made, so these notes describe a candidate. After the
 signed-off layout of run r28, seven faults of the RTL were repaired
-(Design review, rows 23 to 29) and the block was laid out again. Two
-whole sign-off runs with ``--record`` on the repaired layout, r29 and r30,
-had no verdict when they were recorded: in each, 23 checks of the sign-off
-command passed, 3 were not applicable and none failed, with the port
-audits at SS and the checks that wait on them still running. The faults
-check passed in a run of its own, and the own checks pass on run r30's
-final netlist and layout. The hand-off check fails on the views of both
-runs by 0.2 ps over its 1.0 ps bound on the ``tck`` group at FF. The
-release is made when a release run from a clean clone of main gives
-SIGNOFF PASS with the own checks passing and ``signoff/pending`` empty.
+(Design review, rows 23 to 29) and the block was laid out again. The
+repaired layout is signed off: run r31, a whole sign-off with
+``--record`` from a clean clone of commit 08c6555, gave SIGNOFF PASS, and
+the own checks passed on its build. The hand-off check fails on its views
+by 0.2 ps over its 1.0 ps bound on the ``tck`` group at FF. The release
+is made when a release run from a clean clone of main gives SIGNOFF PASS
+with the own checks passing and ``signoff/pending`` empty.
 
 What the release holds
 ----------------------
@@ -34,8 +31,8 @@ register port's error bits, the valid outputs' reset, the TAP's
 falling-edge update, the drain snapshot of the input stage and the third
 input register. The flow has the scan order by clock gate (run r14), the
 ECO stage (run r18), the hold repair of run r19 and the port register
-move of the clock tree (run r28). On the layout of run r29 the ECO stage
-found nothing to repair.
+move of the clock tree (run r28). On the repaired layout (runs r29 to
+r31) the ECO stage found nothing to repair.
 
 ``make handoff`` writes, into ``build/handoff``:
 
@@ -52,12 +49,7 @@ that it has passed, and the Test notes describe the STIL and SVF.
 Figures
 -------
 
-Each figure comes from run r28, on the signed-off layout before the
-repairs, unless it names another run. On the repaired layout, runs r29
-and r30 give +28.0 ps setup and +1.6 ps hold (the ECO stage on sign-off's
-extraction), 144,811 placed cells with 3,115 hold delay cells, 1.86% and
-1.73% static IR drop, 16 chains of 2,146 to 2,147 flops with 17 of 17 from
-the STIL, and 240 of 240 from the SVF (run r30's own checks).
+Each figure comes from run r31 on the repaired layout.
 
 .. list-table::
    :header-rows: 1
@@ -66,34 +58,34 @@ the STIL, and 240 of 240 from the SVF (run r30's own checks).
      - Value
      - Source
    * - Setup WNS, SS
-     - +26.3 ps (func and mbist)
+     - +28.0 ps (func and mbist)
      - sign-off slack check
    * - Hold WNS, FF
-     - +6.2 ps (every mode)
+     - +1.6 ps (every mode)
      - sign-off slack check
    * - Placed cells, fill and decap aside
-     - 143,290, with 2,850 hold delay cells
+     - 144,811, with 3,115 hold delay cells
      - ``make census``
    * - Synthesized cells
-     - 117,433, 33,484 of them registers
-     - synthesis
+     - 119,085
+     - sign-off size check
    * - Scan
-     - 16 chains of 2,089 to 2,090 flops, 17 of 17 from the STIL
+     - 16 chains of 2,146 to 2,147 flops, 17 of 17 from the STIL
      - own checks
    * - March C-
      - 240 of 240 from the SVF
      - own checks
    * - Static IR drop at the workload's power
-     - 2.07% VDD, 1.76% VSS (limit 2.4%)
+     - 1.86% VDD, 1.73% VSS (limit 2.4%)
      - sign-off ir check
    * - Power at the workload
-     - 79.08 mW at TT (estimate)
+     - 77.24 mW at TT (estimate)
      - sign-off power check
    * - Throughput, hit latency
      - 530.2 Mpps, 20 cycles
      - sign-off bench
    * - Port budgets and clock skew
-     - every port within its budget, port skew of ``clk`` 26.2 ps at SS
+     - every port within its budget, port skew of ``clk`` 31.6 ps at SS
        (limit 47.15 ps)
      - sign-off clocks, sdc, constrained and exceptions checks
 
@@ -110,13 +102,13 @@ Known limitations
   a tester's tools or an outside parser.
 - The BIST runs one data background and gives one pass or fail bit a
   macro, with no failing address, repair or retention test.
-- The timing models give the reset inputs 363 ps (SS) and 197 ps (FF)
+- The timing models give the reset inputs 346 ps (SS) and 195 ps (FF)
   more slack than the block's own max-delay bound, since they can
-  express those paths only as recovery checks, and header-in hold 1.8 ps
-  (SS) and 1.3 ps (FF) more than the block has (run r28's views; 3.7 and
-  1.9 ps on r24's).
+  express those paths only as recovery checks. Elsewhere they are at most
+  1.3 ps optimistic (run r31's views; header-in hold was 3.7 and 1.9 ps
+  optimistic on r24's).
 - The LEF abstract is not checked by a tool of its own.
-- The placed count is 143,290 cells. The requirements' 50,000 was an
+- The placed count is 144,811 cells. The requirements' 50,000 was an
   estimate made before trial synthesis, and the Specification plans about
   140,000 from it (section Budgets).
 
