@@ -408,3 +408,17 @@ as written: those of the whole run r31.
      - 23,826
      - 144,811 placed (census)
      - `r31_repaired_signoff_pass.rst <r31_repaired_signoff_pass.rst>`_
+   * - r32
+     - 7e61fdc
+     - release run (``--release``) in a clean clone, r29's final DEF and
+       netlist rebuilt exactly: SIGNOFF PASS, 30 checks pass, four not
+       applicable, record within bounds of r31; own checks pass; whole
+       target 2 h 13 min; release 1.0
+     - +28.0 (sign-off, func SS)
+     - 0
+     - +1.6 (sign-off, every mode, FF)
+     - 0
+     - 0 (router); DRC passes (92,585 markers in stock-block rules)
+     - 23,826
+     - 144,811 placed (census of r31)
+     - `r32_release.rst <r32_release.rst>`_
