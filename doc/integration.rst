@@ -247,11 +247,10 @@ Hand-off views
 
 ``make handoff`` writes every view from the final layout, the checkpoint
 of the ECO stage, into ``build/handoff``. Release 1.0's views come from
-the build of its release run, which is not made yet. The last views
-checked are those of run r31 on main's repaired layout, where the
-check fails by 0.2 ps on the ``tck`` group at FF (the two timers' reconvergence
-credit on paths launched on the falling edge of ``tck``), and those of run
-r28, where it passed.
+the build of its release run, r32. The hand-off check on them fails by
+0.2 ps on the ``tck`` group at FF (the two timers' reconvergence credit on
+paths launched on the falling edge of ``tck``), as on run r31's views; on
+run r28's views, before the repairs, it passed.
 
 .. list-table::
    :header-rows: 1
@@ -337,7 +336,8 @@ at the block's ports is in ``talc_fcap_shift.sdc``. One set of extraction
 rules serves both corners, so both models read the same SPEF.
 
 The models were timed against the routed block in the same port context
-(``make handoff-check`` on the views of run r31). Outside the resets they
+(``make handoff-check`` on the views of runs r31 and r32, which gave the
+same tables). Outside the resets they
 agree within 1.8 ps at both corners. A model is on the optimistic side by
 at most 1.3 ps (TAP output hold at SS), and on header-in hold it is 0.3 ps
 (SS) and 0.4 ps (FF) on the pessimistic side, where the block itself has
@@ -349,7 +349,7 @@ The reset inputs are the exception. The block bounds ``rst_n`` and
 ``lite_rst_n`` by a max delay of one ``clk`` period (943 ps) from the port
 to their synchronizers, and ``trst_n`` by 10 ns, both ignoring clock
 latency. The routed block meets them with 905 ps of slack at SS and
-926 ps at FF in the hand-off check's port context (run r31). The models can
+926 ps at FF in the hand-off check's port context (runs r31 and r32). The models can
 express these paths only as recovery checks against the clock pin, with
 the block's clock latency folded in, and then report 346 ps (SS) and
 195 ps (FF) more slack than the block has. The resets are asynchronous and

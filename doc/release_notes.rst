@@ -9,15 +9,18 @@ against sign-off, and what is known to be missing or weak.
 Status
 ------
 
-Release 1.0 is not made, so these notes describe a candidate. After the
-signed-off layout of run r28, seven faults of the RTL were repaired
-(Design review, rows 23 to 29) and the block was laid out again. The
-repaired layout is signed off: run r31, a whole sign-off with
-``--record`` from a clean clone of commit 08c6555, gave SIGNOFF PASS, and
-the own checks passed on its build. The hand-off check fails on its views
-by 0.2 ps over its 1.0 ps bound on the ``tck`` group at FF. The release
-is made when a release run from a clean clone of main gives SIGNOFF PASS
-with the own checks passing and ``signoff/pending`` empty.
+Release 1.0 is made. After the signed-off layout of run r28, seven
+faults of the RTL were repaired (Design review, rows 23 to 29) and the
+block was laid out again. Run r31, a whole sign-off with ``--record``
+from a clean clone of commit 08c6555, gave SIGNOFF PASS on the repaired
+layout. Run r32, the release run (``make signoff
+SIGNOFF_ARGS=--release``) from a clean clone of commit 7e61fdc with an
+empty build folder, rebuilt the same final layout, gave SIGNOFF PASS with
+the release bars (30 checks passed, 4 not applicable, every recorded
+figure within its bound of run r31's), and the own checks passed on its
+build. ``signoff/pending`` is empty. The project's hand-off check fails
+on the views of both runs by 0.2 ps over its own 1.0 ps bound on the
+``tck`` group at FF.
 
 What the release holds
 ----------------------
@@ -32,7 +35,8 @@ falling-edge update, the drain snapshot of the input stage and the third
 input register. The flow has the scan order by clock gate (run r14), the
 ECO stage (run r18), the hold repair of run r19 and the port register
 move of the clock tree (run r28). On the repaired layout (runs r29 to
-r31) the ECO stage found nothing to repair.
+r32) the ECO stage found nothing to repair. Release 1.0 is the build of
+run r32, from commit 7e61fdc.
 
 ``make handoff`` writes, into ``build/handoff``:
 
@@ -49,7 +53,9 @@ that it has passed, and the Test notes describe the STIL and SVF.
 Figures
 -------
 
-Each figure comes from run r31 on the repaired layout.
+Each figure comes from run r31 on the repaired layout. Run r32, the
+release run, gave the same figures in its report and own checks; the
+placed count is r31's census.
 
 .. list-table::
    :header-rows: 1

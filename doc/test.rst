@@ -10,9 +10,9 @@ black box to scan.
 
 The figures below name the run that made them. Chain figures come from
 the layout of run r29, whose chain file is ``build/flow/scan_chains.tsv``
-of that run. Runs r30 and r31 built the same layout, and the scan shift
-and March C- simulations passed on it in both (run r31's own checks ran
-within its whole sign-off run).
+of that run. Runs r30 to r32 built the same layout, and the scan shift
+and March C- simulations passed on it in each (the own checks of runs
+r31 and r32 ran within their whole sign-off runs).
 
 Scan chains
 -----------
