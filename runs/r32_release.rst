@@ -125,3 +125,41 @@ at FF:
 The interface table is the same as run r31's: the models agree with the
 block within 1.8 ps outside the resets, whose recovery difference is
 346.0 ps at SS and 194.9 ps at FF.
+
+The repair cases against the RTL before the repairs
+---------------------------------------------------
+
+After the release run, the bench of commit 7e61fdc was built in
+Verilator with the sign-off command's cell models of this run, once with
+the RTL of commit 7e61fdc and once with the RTL of commit cf7500a, the
+last commit before the repairs, and its runs ``resets``, ``control``,
+``tap`` and ``workload`` were run at seed 1. On 7e61fdc's RTL each
+printed ``BENCH PASS``. On cf7500a's RTL they printed 59, 4, 1 and 6
+errors, among them (lines shortened):
+
+.. code-block:: text
+
+   resets:   1 ps after rst_n fell: hdr_out_tvalid 0 miss_req_valid 1, both must hold to the next edge
+   resets:   LEASE write, AW 2 cycles before the domain leaves reset, W 0 cycles after it leaves answered 00, SLVERR due
+   resets:   LEASE reads 00000330 after LEASE write, AW 2 cycles before the domain leaves reset, W 0 cycles after it leaves, which must have no effect
+   resets:   LEASE write behind a held STAGE15 write in rst_n answered 00, SLVERR due
+   resets:   LEASE write, one-cycle rst_n between AW and W 12 cycles later answered 00, SLVERR due
+   resets:   EPOCH read behind a held ID read, one-cycle rst_n answered 00, SLVERR due
+   resets:   LEASE write, rst_n a quarter cycle after edge 3 of 4 answered 00, SLVERR due
+   control:  drain with 64 slots full: drain done reads 1 while packet L waits for its fill
+   control:  drain with every miss entry live: drain done reads 1 while packet L waits for its fill
+   tap:      MBIST_RUN with tck stopped in Update-IR: STATUS 00000005, expected 0000000a under mask 0000000b
+   workload: bursts of 2 with 1 idle cycles: hdr_in_tready low in 5 cycles with a beat offered, 34 cycles for 29
+
+Four of the ``resets`` errors on cf7500a's RTL come from the reset's
+later exit (the ready outputs high at the fourth ``clk_lite`` edge after
+``lite_rst_n`` is released), which the repaired reset synchronizer
+changed on purpose. One case does not fail on cf7500a's RTL: "CTRL write,
+AW just before rst_n, W in its last cycle" answers SLVERR there too; by our reading
+of that RTL, ``rst_n`` falls before the ``clk`` edge ahead of the W edge and the old
+``main_up_q`` is already clear when the write starts. A trial variant
+with ``rst_n`` falling a quarter cycle after that ``clk`` edge, for one
+cycle, also answered SLVERR on both RTLs, and was not kept. So the bench
+has no case that shows the old RTL's fault with a CTRL write whose W
+comes inside the reset; the fault's mechanism, an access that waits in
+the AW buffer through a reset, is shown by the LEASE-write cases above.
