@@ -244,7 +244,10 @@ Both cancel hazards of rule 8 also fail with the flush turned off, through
 the expiry step alone. At the ports, the fills run of the testbench checks
 the whole span, with a fill taken at every cycle from 4 before to 12 after
 the start of a FLUSH and of an EPOCH_ADVANCE write, alone and one cycle
-behind another fill.
+behind another fill, and with three fills in a row whose second is taken
+in the write's handshake cycle and the third after it, which checks that
+a fill taken behind a waiting one leaves the waiting fill's cancel flag
+as it was.
 
 Freeing later than W+1, at the end of W+2, passes (441,286 states, 77 s on
 four threads, models of commit 07e62b1). A lookup that compares in W+2 finds

@@ -1309,6 +1309,105 @@
       if (early == 0 || overlap == 0 || late == 0)
         fail($sformatf("%s: no fill in one of the three spans", name));
     end
+
+    // Three fills in a row around a FLUSH or EPOCH_ADVANCE write
+    // The three fills are released one cycle apart, in three sets. The
+    // second is taken while the first waits in the block, and the third as
+    // soon as the first has left, so that fills taken before the write's
+    // handshake are still waiting, with another fill taken behind them,
+    // when the withdrawal reaches the block. The write starts in both
+    // clk_lite phases, with the first fill released from 12 cycles before
+    // its start to 8 after. The next packet of each of the three flows is
+    // judged as above: a fill taken up to the handshake leaves no line of
+    // the new epoch, one taken after the B response installs.
+    for (int kind = 0; kind < 2; kind++) begin
+      string name;
+      int early;
+      int overlap;
+      int late;
+      int straddled [2];
+      name = kind == 0 ? "FLUSH" : "EPOCH_ADVANCE";
+      early = 0;
+      overlap = 0;
+      late = 0;
+      straddled = '{0, 0};
+      for (int parity = 0; parity < 2; parity++) begin
+        for (int offset = -12; offset <= 8; offset++) begin
+          int group [3];
+          int sets [3];
+          longint taken [3];
+          longint start;
+          longint last;
+          for (int i = 0; i < 3; i++) begin
+            bit clash;
+            sets[i] = stim.random_range(RNG_TEST, 0, 255);
+            do begin
+              clash = 1'b0;
+              for (int j = 0; j < i; j++)
+                if (sets[j] == sets[i])
+                  clash = 1'b1;
+              if (clash)
+                sets[i] = other_set(sets[i]);
+            end while (clash);
+            group[i] = stim.new_flow(sets[i], pointers[(offset + 12 + i) % 8], 0);
+          end
+          answers_held = 1'b1;
+          for (int i = 0; i < 3; i++)
+            send_packet(group[i], 0);
+          for (int i = 0; i < 3; i++)
+            wait_request(group[i], 300);
+          start = cycle + 12;
+          if (start % 2 != longint'(parity))
+            start++;
+          for (int i = 0; i < 3; i++)
+            void'(release_answer(group[i], start + longint'(offset + i)));
+          answers_held = 1'b0;
+          while (cycle < start - 1)
+            @(posedge clk);
+          csr_write(REG_CTRL, kind == 0 ? 32'h2 : 32'h4);
+          if (kind == 1)
+            csr_write(REG_LEASE, 32'(model.epoch));
+          wait_idle(2000, "withdrawal around three fills");
+          last = 0;
+          for (int i = 0; i < 3; i++) begin
+            taken[i] = fill_accept_cycle[group[i]];
+            if (taken[i] > last)
+              last = taken[i];
+          end
+          // The second fill taken in the handshake's cycle and the third after it
+          if (taken[0] < taken[1] && taken[1] == withdraw_handshake_cycle && taken[2] > withdraw_handshake_cycle)
+            straddled[parity]++;
+          while (cycle <= last + 64)
+            @(posedge clk);
+          for (int i = 0; i < 3; i++)
+            send_packet(group[i], 0);
+          wait_idle(2000, "withdrawal around three fills");
+          for (int i = 0; i < 3; i++) begin
+            if (taken[i] <= withdraw_handshake_cycle) begin
+              early++;
+              expect_requests(group[i], 2, $sformatf("fill %0d of three taken %0d cycles before the handshake of %s",
+                                                     i + 1, withdraw_handshake_cycle - taken[i], name));
+            end else if (taken[i] > withdraw_response_cycle) begin
+              late++;
+              expect_requests(group[i], 1, $sformatf("fill %0d of three taken %0d cycles after the response to %s",
+                                                     i + 1, taken[i] - withdraw_response_cycle, name));
+            end else begin
+              overlap++;
+            end
+          end
+        end
+      end
+      $display("%s, three fills in a row: %0d fills taken up to the handshake, %0d before the response, %0d after it",
+               name, early, overlap, late);
+      $display("%s, three fills in a row: the second taken in the handshake's cycle and the third after it, %0d and %0d times",
+               name, straddled[0], straddled[1]);
+      if (early == 0 || overlap == 0 || late == 0)
+        fail($sformatf("%s, three fills in a row: no fill in one of the three spans", name));
+      for (int parity = 0; parity < 2; parity++)
+        if (straddled[parity] == 0)
+          fail($sformatf("%s, three fills in a row: the second fill was never taken in the handshake's cycle, the third after it, in phase %0d",
+                         name, parity));
+    end
     check_counters("fills");
   endtask
 
