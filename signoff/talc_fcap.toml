@@ -204,7 +204,8 @@ sources.VSS = [
 ]
 
 # FAULTS
-# Each patch takes the fix of one design review row out of the RTL.
+# The first four patches each take the fix of one design review row out of
+# the RTL.
 [[fault]]
 patch = "tests/faults/head_read_any_phase.patch"
 fails = "bench:run/test=workload"
@@ -219,6 +220,12 @@ fails = "bench:run/test=misses"
 
 [[fault]]
 patch = "tests/faults/confirm_stale_entry_state.patch"
+fails = "bench:run/test=fills"
+
+# A fault at the ports that no review row records: the fill port reloads
+# the cancel flag of a fill still waiting in the block.
+[[fault]]
+patch = "tests/faults/take_overwrites_held_cancel.patch"
 fails = "bench:run/test=fills"
 
 # The netlist checks need a routed layout. The command must also pass on a
