@@ -422,3 +422,18 @@ as written: those of the whole run r31.
      - 23,826
      - 144,811 placed (census of r31)
      - `r32_release.rst <r32_release.rst>`_
+   * - r33
+     - 8b95a11
+     - release run (``--release``) in a clean clone after a new bench case
+       (three fills in a row around a withdrawal) and its fault; r29's
+       final DEF and netlist rebuilt exactly: SIGNOFF PASS, 30 checks pass,
+       four not applicable, faults 7 of 7, record within bounds of r31;
+       own checks pass; whole target 2 h 47 min
+     - +28.0 (sign-off, func SS)
+     - 0
+     - +1.6 (sign-off, every mode, FF)
+     - 0
+     - 0 (router); DRC passes
+     - 23,826
+     - 144,811 placed (census of r31)
+     - `r33_fill_cancel_case.rst <r33_fill_cancel_case.rst>`_
