@@ -20,7 +20,11 @@ the release bars (30 checks passed, 4 not applicable, every recorded
 figure within its bound of run r31's), and the own checks passed on its
 build. ``signoff/pending`` is empty. The project's hand-off check fails
 on the views of both runs by 0.2 ps over its own 1.0 ps bound on the
-``tck`` group at FF.
+``tck`` group at FF. Run r33 repeated the release run on commit 8b95a11,
+which adds a bench case (three fills in a row around a FLUSH or
+EPOCH_ADVANCE write) and a fault for it to the sign-off faults check, with
+the RTL, constraints and flow unchanged: SIGNOFF PASS with the release
+bars, the same final layout and the own checks passed.
 
 What the release holds
 ----------------------
